@@ -2,7 +2,8 @@ FLOW_BUILD ?= build/flow
 BACKEND_THREADS ?= 8
 BACKEND_OPENROAD := openroad -exit -no_init -threads $(BACKEND_THREADS)
 BACKEND_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_TCL := flow/settings.tcl flow/scripts/backend.tcl $(wildcard flow/constraints/*.sdc)
+# the stages read the functional constraints alone; the shift constraints go only into the views
+BACKEND_TCL := flow/settings.tcl flow/scripts/backend.tcl $(filter-out %_shift.sdc,$(wildcard flow/constraints/*.sdc))
 BACKEND_VIEWS := $(FLOW_BUILD)/views
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -70,13 +71,15 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/route.inputs
 	$(call backend_judge,route,$@,$(FLOW_BUILD)/6_route.spef)
 
 # timing ECO on the routed database with its extracted parasitics: hold at SS and FF together, then setup
-# at SS alone
+# at SS alone, twice, since rerouting moves the slack of the nets it touches; a round with nothing to
+# mend passes its database on
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/6_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl $(BACKEND_TCL) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call backend_run,eco_hold,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=hold FLOW_IN=6_route FLOW_OUT=6_1_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-	$(call backend_run,eco_setup,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_1_eco FLOW_OUT=6_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_run,eco_setup,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_1_eco FLOW_OUT=6_2_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_run,eco_setup_again,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_2_eco FLOW_OUT=6_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
 	$(call backend_judge,eco,$@,$(FLOW_BUILD)/6_eco.spef)
 
 # fill, final database, netlist, parasitics and GDS
@@ -95,7 +98,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -rd tech=$(BACKEND_PLATFORM)/KLayout/asap7.lyt -rd top=oxheart_rpe -rd empty="fakeregfile_.*" -rd out=$@)
 
 # hand-off views: Liberty and SPEF a corner, one session each, LEF and netlist, SDC a mode
-$(BACKEND_VIEWS)/oxheart_rpe.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl $(BACKEND_TCL)
+$(BACKEND_VIEWS)/oxheart_rpe.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl $(BACKEND_TCL) $(wildcard flow/constraints/*_shift.sdc)
 	@mkdir -p $(@D)
 	$(call backend_view,timing,SS,func)
 	$(call backend_view,timing,TT,func)

@@ -6,7 +6,8 @@ OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_RTL ?= $(shell if [ -f design.json ]; then \
   python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
   else echo rtl/rpe_pkg.sv $(filter-out rtl/rpe_pkg.sv,$(sort $(wildcard rtl/*.sv))); fi)
-FLOW_SDC := $(wildcard flow/constraints/*.sdc)
+# placement reads the functional constraints alone; the shift constraints go to the checks and the views
+FLOW_SDC := $(filter-out %_shift.sdc,$(wildcard flow/constraints/*.sdc))
 FLOW_SETTINGS := flow/settings.tcl
 
 .PHONY: synth floorplan pdn place flow-checks flow-ci flow-clean synth-cells congestion FORCE
