@@ -40,8 +40,10 @@ if {$failing == 0} {
 # cells and pins before the edit
 set block [ord::get_db_block]
 set places {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set pin_counts {}
 foreach net [$block getNets] {
@@ -54,16 +56,34 @@ if {$round eq "hold"} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 4
 } else {
+  # The scan-out gates drive long nets to the south edge, constant while scan_en is held low, and
+  # repair_design leaves a constant net alone; with scan_en free for this step it buffers them too.
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 4 -repair_tns 100 -skip_buffer_removal
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+}
+
+# Only new and resized cells move in legalization, so that the wires of the others stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set rerouted [[$iterm getNet] getName] 1
@@ -86,7 +106,46 @@ foreach name [dict keys $rerouted] {
 puts "eco $round: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_${round}_congestion.rpt
 global_connect
-detailed_route -output_drc $build/reports/eco_${round}_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched cell that its moved neighbours left without an access point
+# (DRT-1231). That pin's net loses its wires as well, and the route starts again. A route that ends with
+# violations is done again from the global routes, with every signal wire removed.
+proc route_eco {report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]} message]
+    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {!$failed || ![llength $stuck]} {
+      break
+    }
+    foreach {line pin} $stuck {
+      set slash [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: [$net getName] routed again for $pin"
+    }
+  }
+  if {$failed} {
+    error $message
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+  return [lindex $counts end]
+}
+
+if {[route_eco $build/reports/eco_${round}_drc.rpt] > 0} {
+  puts "eco $round: violations left, every signal net routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[route_eco $build/reports/eco_${round}_drc.rpt] > 0} {
+    error "detailed routing left violations"
+  }
+}
 check_antennas -report_file $build/reports/eco_${round}_antennas.rpt
 if {![design_is_routed]} {
   error "nets are left unrouted"
