@@ -12,6 +12,11 @@ LIBRARIES = [
     "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
     "asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
     "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+    # the timing repairs of the tree and the ECO swap some cells to SLVT
+    "asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
+    "asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
+    "asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
+    "asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz",
     "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
 ]
 
