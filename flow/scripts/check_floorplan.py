@@ -101,12 +101,18 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     unsized = sorted({component.master for component in design.components.values() if component.width == 0})
     check.expect(not unsized, "every instance has a size", ", ".join(unsized[:5]))
-    placed_area = sum(component.width * component.height for component in design.components.values())
+    placed_area = sum(component.width * component.height for component in design.components.values()
+                      if not component.master.startswith(("FILLER", "DECAP")))
     utilization = 100.0 * placed_area / core_area
     target = 100.0 * float(settings["utilization"])
-    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {target:.0f}% within {UTILIZATION_TOLERANCE} points",
-                 f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
+    figure = f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, fill aside"
+    if stage == "4_place":
+        # the plan states the target for the placed cells and macros, from which the outline was sized
+        check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                     f"utilization {target:.0f}% within {UTILIZATION_TOLERANCE} points", figure)
+    else:
+        # the tree and the repairs add cells after placement, where the target is judged
+        print(f"NOTE utilization after placement, not judged at this stage: {figure}")
     unplaced = [name for name, component in design.components.items() if component.status == "UNPLACED"]
     check.expect(not unplaced, "every instance placed", ", ".join(unplaced[:5]))
 
