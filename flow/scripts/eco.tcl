@@ -56,11 +56,10 @@ if {$round eq "hold"} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 4
 } else {
-  # The scan-out gates drive long nets to the south edge, constant while scan_en is held low, and
-  # repair_design leaves a constant net alone; with scan_en free for this step it buffers them too.
-  unset_case_analysis [get_ports scan_en]
+  # The scan-out gates' long nets to the south edge stay over the slew limit here: they are constant while
+  # scan_en is held low, and repair_design leaves a constant net alone. With scan_en free for this step it
+  # buffered them, but the detailed route then ended with violations (see signoff/pending).
   repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 }
 
