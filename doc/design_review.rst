@@ -153,9 +153,12 @@ was shown is listed below with its fix and the run that covers it.
        and the outputs are gated by the synchronized reset.
      - ``test=resets``
 
-Every bench run named above passes on the RTL. R12's placement check passes
-on the placed block, whose channel came out 10.6 um wide because the receive
-logic measured 422 um2 rather than the estimated 890 um2. The trunk report,
-the sign-off timing, the hold at FF and the IR check named for R10 to R13
-need the clock tree and the routed block, which have not been run yet, so
-those rows are not yet covered.
+Every bench run named above passes on the RTL and, in the sign-off's gate
+level bench, on the final netlist. On the routed block (whole sign-off run 1,
+``runs/signoff_1.rst``): the trunk report meets R10's target (clk_cfg
+latest arrival 315.3 ps against 420 ps at SS, divider clocked from the trunk
+root); R11's ``axi_phase`` meets output setup in the sign-off timing, and the
+placement check finds the pin beside clk_core; R12's channel passes the
+placement check, and hold passes at every corner (worst +2.0 ps), macro
+inputs included; R13's ir check fails, 14.1% on VDD and 18.1% on VSS against
+3%, worst at the east receive macros, and stands in the pending list.

@@ -6,7 +6,8 @@ corner in functional mode, with 5% OCV and 27 ps of setup uncertainty. Before
 the clock tree the clocks are ideal, so hold is not judged and the slack is an
 estimate. Design area is that of the cells and macros, from OpenROAD's
 ``report_design_area``. Overflow is that of a trial global route of the placed design. DRC
-counts come only from detailed routing.
+counts come only from detailed routing. Run 5's slack and hold are sign-off's, with
+extracted parasitics; its area is sign-off's cell area plus the 12 macros.
 
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    design area
@@ -16,6 +17,7 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 2      ``e4a075a``  placement  +34.3     0.0       n/a     0         n/a    9,076
 3      ``d869ebb``  placement  +24.5     0.0       n/a     0         n/a    9,785
 4      ``7c0fe2f``  placement  +54.6     0.0       n/a     0         n/a    9,802
+5      ``350f55c``  final      +15.5     0.0       +2.0    0         0      10,530
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -25,3 +27,7 @@ Records:
 - ``synth_cells.rst``: cells by unit at synthesis, generated.
 - ``checks.rst``: the placement checks seen failing on bad inputs.
 - ``logic_place.rst``: the sign-off's logic and function checks on the placed netlist.
+- ``signoff_1.rst``: whole sign-off run 1 on the final layout (run 5), with
+  ``signoff_1_verdict.txt`` (its verdict lines), ``trunk_report_1.rst`` and
+  ``layout_final.png``.
+- ``signoff.csv``: the figures of whole sign-off run 1, written by ``--record``.

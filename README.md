@@ -9,38 +9,48 @@ through two pipeline stages. The block is built flat in ASAP7 with twelve
 `fakeregfile_64x64` macros, a 1.125 GHz core clock, full scan and regional
 clock gating. The chip carries six instances.
 
-![Placed block](runs/layout_place.png)
+![Final block](runs/layout_final.png)
 
-*Placement of commit `7c0fe2f` (cells light blue, scan flops and clock gates
-dark blue, macros grey, channel keep-outs hatched, pins red).*
+*Final layout of whole sign-off run 1, commit `350f55c` (cells and fill light
+blue, scan flops and clock gates dark blue, macros grey, channel keep-outs
+hatched, pins red).*
 
-**Status: not signed off.** The RTL and its testbench pass, the block is
-placed at 1.125 GHz with positive slack at the slow corner, and the clock
-tree, routing and the whole `signoff run` are still open (see below).
+**Status: not signed off.** Whole sign-off run 1 (`signoff run
+signoff/oxheart_rpe.toml`, both modes, SS, TT and FF, extracted parasitics)
+ends `SIGNOFF OPEN`: 26 checks pass, and two fail and stand in
+`signoff/pending`: slew on five scan-out nets, and static IR drop (14.1% VDD,
+18.1% VSS against 3%). The block is one flat level, so this flat timing is the
+sign-off timing itself. **RTL freeze** is declared at commit `60f7958` (the
+RTL has not changed since), with the outline 156.978 um wide by 143.100 um
+high, 22,464 um2. An RTL change after freeze needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Timing at placement
-has ideal clocks, so it is an estimate; the macro has a typical timing view
-only, so every path through a macro is an estimate too.
-
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| throughput, at least 4 blocks per cycle on every port | 4.000 | `signoff --only bench`, test=workload, `d138792` |
-| wrap latency, at most 8 cycles | 7 (worst of all runs) | `signoff --only bench`, `d138792` |
-| setup at SS, 888.9 ps, 5% OCV, 27 ps uncertainty | +54.6 ps worst, TNS 0, ideal clocks | placement 4, `7c0fe2f` |
-| hold at SS and FF, 8 ps uncertainty | not measured yet | open |
-| insertion delay, clk_core and clk_rx 350 ps, clk_cfg 420 ps | not measured yet | open |
-| skew, 80 ps per domain | not measured yet | open |
-| Vt mix, SLVT at most 35% of cells | 0% (LVT only so far) | placement 4, `7c0fe2f` |
-| utilization 46% | 46% | placement 4, `7c0fe2f` |
-| outline 1.0 to 1.25 times as wide as tall | 156.98 x 143.10 um (1.10) | placement 4, `7c0fe2f` |
-| signal layers M1 to M7 | M2 to M7 in the settings | floorplan check |
-| static IR drop, 3% per rail | not measured yet | open |
-| placed cells, about 48,000 planned | 41,176 before the clock tree | placement 4, `7c0fe2f` |
-| synthesized cells, at most 1.5 x 96,000 | 41,281 | `runs/synth_cells.rst`, `d869ebb` |
-| line and branch coverage, 90% | 98.3% lines, 95.6% branches | `signoff --only coverage`, `113745f` |
-| mutants, 85% of 30 and 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, `113745f` |
+| throughput, at least 4 blocks per cycle on every port | 4.000 | whole sign-off run 1, test=workload, `350f55c` |
+| wrap latency, at most 8 cycles | 7 (worst of all runs) | whole sign-off run 1, `350f55c` |
+| setup, func and shift, SS/TT/FF, 5% OCV, 27 ps uncertainty | +15.5 ps worst (func, SS) | whole sign-off run 1, `350f55c` |
+| hold, every mode and corner, 8 ps uncertainty | +2.0 ps worst | whole sign-off run 1, `350f55c` |
+| slew, capacitance, fanout | **missed**: 5 scan-out nets over 0.32 ns, worst 0.543 ns (pending) | whole sign-off run 1, `350f55c` |
+| insertion delay, clk_core and clk_rx 350 ps, clk_cfg 420 ps | clk_core 323.8, clk_rx_e 223.2, clk_rx_w 217.9, clk_cfg 315.3 ps (latest, SS) | trunk report, `runs/trunk_report_1.rst`, `350f55c` |
+| skew, 80 ps per domain | clk_core 48.0, clk_rx_e 28.3, clk_rx_w 27.8, clk_cfg 6.8 ps | trunk report, `350f55c` |
+| regional enables meet setup at their gates | +345.7 ps worst | trunk report, `350f55c` |
+| static IR drop, 3% per rail | **missed**: 14.1% VDD, 18.1% VSS (pending) | whole sign-off run 1, `350f55c` |
+| Vt mix, SLVT at most 35% of cells | 0.2% (93 of 50,096) | final report, `350f55c` |
+| utilization 46% (placed cells and macros) | 46% at placement; 50.2% final, fill aside | floorplan check, `350f55c` |
+| outline 1.0 to 1.25 times as wide as tall | 156.98 x 143.10 um (1.10) | floorplan check, `350f55c` |
+| signal layers M1 to M7 | M2 to M7; routing check passes | whole sign-off run 1, `350f55c` |
+| cells, at most 96,000 planned | 50,096 final (41,279 synthesized) | final report, `350f55c` |
+| line and branch coverage, 90% | passes (3 of 3 items) | whole sign-off run 1, `350f55c` |
+| mutants, 85% of 30 and 70% of 20 in control | passes (2 survivors, below) | whole sign-off run 1, `350f55c` |
+| DRC, LVS | pass (DRC on 48 of 240 windows; LVS traced wiring, ASAP7 has no deck) | whole sign-off run 1, `350f55c` |
+| power (recorded, no limit) | 120.6 mW on test=workload at SS | whole sign-off run 1, `350f55c` |
+
+Figures come from the runs named. Paths through the register file macro are
+estimates, since its timing view is typical only. Run 1's record is
+`runs/signoff_1.rst`, and its figures are in `runs/signoff.csv`.
 
 The run table and the record of each run that decided something are in
 [runs/](runs/README.rst).
@@ -55,29 +65,41 @@ Closed:
 - The APS exchange and the PSM pipeline are model-checked in Murphi (`make
   model`, outside CI). Each counterexample became a bench scenario.
 - The RTL of every unit at full size, the Python reference model and its
-  self-test, and the self-checking bench with its 12 runs. `signoff run
-  --only lock,design,bench,coverage,mutants` passes.
-- Constraints for both modes, and the flow through placement with the scan
-  swap and the chains stitched by location. `signoff run --early` on the
-  placed database passes, and so does the floorplan check.
-- On the placed netlist, as a trial before the clock tree: the sign-off's
-  size, structure, crossings, equivalence, RTL comparison and gate-level
-  bench pass (`runs/logic_place.rst`), and the scan shift simulation passes
-  through all 32 chains.
+  self-test, and the self-checking bench with its 12 runs; coverage and
+  mutants are in CI (`make ci`).
+- Milestone 2's first full pass: scan stitched by location (32 chains), the
+  clock trees by region, global and detailed routing on M2 to M7, three ECO
+  rounds on the routed database, fill, the GDS streamed by KLayout (the
+  register file macros stay black boxes), and the hand-off views from `make
+  views` (LEF, Liberty at SS, TT and FF one session each, netlist, SPEF, SDC
+  for func and shift) in `build/flow/views`.
+- Whole sign-off run 1 in both modes at every corner, recorded in
+  `runs/signoff.csv`; `make signoff` rebuilds everything from a clean
+  checkout and runs the command with the project's own scripts. On run 1's
+  database the trunk report meets every target, the scan shift simulation
+  passes through all 32 chains of the final netlist, the four-state
+  simulation of the final netlist passes, and the floorplan and scan check
+  passes on the placed and the final layout.
+- RTL freeze at `60f7958`, outline 156.978 x 143.100 um (22,464 um2).
 
-Open:
+Open (each in `signoff/pending` where sign-off judges it):
 
-- Clock tree by region, routing, GDS, hand-off views, the trunk report and
-  the whole `signoff run` in both modes at every corner (work in progress).
-- The scan shift simulation and the four-state simulation of the final
-  netlist (`make scan-sim`, `make four-state-netlist`). The first passes on
-  the placed netlist, the second on the RTL.
-- RTL freeze, which follows the first whole sign-off run.
+- Slew on five scan-out nets (worst 0.543 ns against 0.32 ns). The scan-out
+  gates sit beside each chain's last flop, up to 226 um from their port
+  buffers, and repair_design skips the nets while scan_en holds them
+  constant. Buffering them in the ECO with scan_en free ended the detailed
+  route with violations (one attempt); the next pass puts the fix into
+  placement.
+- Static IR drop, 14.1% on VDD and 18.1% on VSS against 3%, worst at the
+  east receive macro column at the die's edge; the drop path is not traced
+  yet, and the grid is reworked in the next pass.
 - Two mutants survive, and no test can catch them: a reset term of the
   loopback gate enable (the loopback region has no register with a reset, and
   every looped lane is reloaded at least three edges after its gate opens),
   and the one-edge lag of the restart hold copy on the AXI outputs (the
   interface allows either edge).
+- DRC ran on 48 of the die's 240 windows, the tool's sample; 28,923 markers in
+  18 rules that stock blocks break too are not judged by the tool.
 
 ## How to build and test
 
@@ -97,7 +119,8 @@ floorplan and scan check (`flow/scripts/check_floorplan.py`). Other targets:
 | `make synth floorplan pdn place` | the flow stages, each rerun only when its inputs' content changes |
 | `make four-state` | the four-state simulation of the RTL in Icarus |
 | `make scan-sim` | the scan shift simulation of the stitched netlist |
-| `make signoff` | the whole `signoff run` |
+| `make cts route eco finish views trunk-report` | the backend stages, each rerun only when its inputs' content changes |
+| `make signoff` | everything to GDS and views, the trunk report, the scan shift and four-state simulations of the final netlist, the floorplan check of the placed and final layout, and the whole `signoff run` |
 
 Build outputs go to `build/`.
 
