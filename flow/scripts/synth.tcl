@@ -24,7 +24,9 @@ foreach pattern $dont_use {
 }
 
 # elaboration
-read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
+# Parsing on several threads numbers the internal nets in whichever order the threads finish, so two
+# runs gave differently named netlists.
+read_slang --threads 1 --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
 # the region gates and the clk_cfg buffer are instantiated kit cells that the clock plan relies on
