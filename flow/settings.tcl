@@ -54,6 +54,9 @@ set bump_pad 16.0
 
 # placement
 set place_density 0.62
+set bus_spine_width 25.0
+set bus_stage_offset 47.0
+set bus_stage_height 40.0
 set scan_enable_port scan_en
 # scan chains by domain, in port order: scan_in[0..25] clk_core, [26..27] clk_rx_e, [28..29] clk_rx_w,
 # [30..31] clk_cfg; the constraints time each chain's ports on its own clock

@@ -37,8 +37,10 @@ endef
 $(FLOW_BUILD)/synth.inputs: $(FLOW_RTL) flow/scripts/synth.tcl $(FLOW_SETTINGS) FORCE
 	$(flow_stamp)
 
+# Yosys runs ABC and some passes on a pool of threads, and with more than one the internal net names
+# changed from run to run; one thread gave the same netlist each time.
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.inputs
-	$(call flow_run,synth,FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL_FILES="$(FLOW_RTL)" yosys -q -c flow/scripts/synth.tcl)
+	$(call flow_run,synth,FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL_FILES="$(FLOW_RTL)" YOSYS_MAX_THREADS=1 yosys -q -c flow/scripts/synth.tcl)
 
 $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(FLOW_SETTINGS) FORCE
 	$(flow_stamp)

@@ -62,15 +62,14 @@ if {$round eq "hold"} {
   repair_timing -hold -hold_margin 4
 } elseif {$round eq "slew"} {
   # The repair above judges slew on the global routes, which read lower than the extracted wires, so a
-  # few nets stay just over the limit, at FF as much as at SS. Their buffers and inverters are raised four
-  # sizes, since two left a 55-load net 5 ps over at FF.
+  # few nets stay just over the limit, at FF as much as at SS.
   set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   }
-  set drivers {}
+  set nets {}
   tee -variable checks -quiet {report_check_types -max_slew -max_capacitance -violators}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $checks] {
+  foreach {line name} [regexp -all -inline -line {^([^-\s]\S*)\s.*\(VIOLATED\)$} $checks] {
     set slash [string last / $name]
     if {$slash < 0} {
       puts "eco slew: port $name is left as it is"
@@ -87,28 +86,82 @@ if {$round eq "hold"} {
       continue
     }
     set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    dict set nets [$net getName] $net
+  }
+
+  # A net with many loads keeps its driver, and its far half gets a buffer of the driver's size at that
+  # half's centre, because a larger driver no longer helps once the wire sets the edge. Other nets have
+  # their driver raised.
+  set split_loads 16
+  set split_count 0
+  foreach {name net} $nets {
+    set driver ""
+    set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] 1
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
     }
-  }
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    regexp {^([A-Z]+x[0-9]+f?)(_.*)$} [[$inst getMaster] getName] -> size suffix
-    set raised ""
-    foreach ladder $ladders {
-      set index [lsearch -exact $ladder $size]
-      if {$index >= 0} {
-        set raised [lindex $ladder [expr {min($index + 4, [llength $ladder] - 1)}]]
-      }
-    }
-    if {$raised eq "" || $raised eq $size || [[ord::get_db] findMaster $raised$suffix] eq "NULL"} {
-      puts "eco slew: $name ([[$inst getMaster] getName]) is left as it is"
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+      puts "eco slew: net $name is left as it is"
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $raised$suffix]
-    puts "eco slew: $name $size -> $raised"
+    set inst [$driver getInst]
+    if {[llength $loads] < $split_loads} {
+      regexp {^([A-Z]+x[0-9]+f?)(_.*)$} [[$inst getMaster] getName] -> size suffix
+      set raised ""
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0} {
+          set raised [lindex $ladder [expr {min($index + 4, [llength $ladder] - 1)}]]
+        }
+      }
+      if {$raised eq "" || $raised eq $size || [[ord::get_db] findMaster $raised$suffix] eq "NULL"} {
+        puts "eco slew: [$inst getName] ([[$inst getMaster] getName]) is left as it is"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $raised$suffix]
+      puts "eco slew: [$inst getName] $size -> $raised"
+      continue
+    }
+
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+    set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    }
+    incr split_count
+    set buffer [odb::dbInst_create $block $master eco_slew_split_$split_count]
+    set far_net [odb::dbNet_create $block eco_slew_split_net_$split_count]
+    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    foreach entry $far {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $far_net
+      }
+    }
+    puts "eco slew: net $name split, [llength $far] of [llength $loads] loads on [$buffer getName] ([$master getName])"
   }
 } else {
   repair_design -slew_margin 10 -cap_margin 10

@@ -20,6 +20,29 @@ set_dont_touch $cfg_clock_buffer
 # any other. The functional report below holds them again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# The bus stages stand in the spine, a third of the height from the north and the south edge. Left free,
+# the placer put both stages by the south pins, so the 512 input wires ran 130 um from the north edge
+# across the splice logic, were over the slew limit once extracted, and the ECO's buffers on them could
+# not be routed there.
+set block [ord::get_db_block]
+set spine_left [expr {$die_width / 2 - $bus_spine_width / 2}]
+set spine_right [expr {$die_width / 2 + $bus_spine_width / 2}]
+foreach {name pattern centre} [list bus_stage_one u_bus_pipeline.stage_one* [expr {$die_height - $bus_stage_offset}]                                     bus_stage_two u_bus_pipeline.bus_out* $bus_stage_offset] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $spine_left] [ord::microns_to_dbu [expr {$centre - $bus_stage_height / 2}]] \
+    [ord::microns_to_dbu $spine_right] [ord::microns_to_dbu [expr {$centre + $bus_stage_height / 2}]]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$name: $members flops in the spine around y = $centre um"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 

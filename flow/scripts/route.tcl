@@ -96,7 +96,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # repair on the global routes, at the slow corner, keeping the hold buffers
-repair_design -slew_margin 10 -cap_margin 10
+# The global routes read the slew of long nets low: runs 7 and 8 had about 20 pins 5 to 26% over the limit
+# once extracted on nets that passed here with a margin of 10%.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design.rpt

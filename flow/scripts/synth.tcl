@@ -24,8 +24,6 @@ foreach pattern $dont_use {
 }
 
 # elaboration
-# Parsing on several threads numbers the internal nets in whichever order the threads finish, so two
-# runs gave differently named netlists.
 read_slang --threads 1 --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
