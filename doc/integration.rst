@@ -96,11 +96,16 @@ which the block never reads. The Liberty has no supply pins, and the
 supply connection is in the LEF alone.
 
 ``write_timing_model`` builds arcs only against clocks that are defined on
-the block's ports. clk_cfg is defined inside the block, on the output of the
-buffer after the divider, and the AXI ports other than ``axi_phase`` get no
-arcs from it. Until the views carry that timing, the AXI ports are held to
-their budgets by the block's own sign-off, and ``check_views.py`` reports
-them as untimed.
+the block's ports, and clk_cfg is defined inside the block, on the output of
+the buffer after the divider. ``views.tcl`` therefore measures the AXI ports
+other than ``axi_phase`` itself, on clk_cfg with no external delay,
+uncertainty or derate, and adds their arcs to the Liberty against the rising
+edge of ``clk_core``, from which clk_cfg's latency counts. Inputs get scalar
+setup and hold arcs, and outputs a scalar clock-to-output delay at the
+constraints' 4 fF load, where the other outputs have tables over the load.
+clk_cfg rises on every other rising edge of ``clk_core``, so the chip times
+these arcs over two clk_core cycles, at the edges where ``axi_phase`` was
+high, as the Interface chapter gives under Control.
 
 Both the Liberty and the trunk report rest on the kit's cell libraries at
 each corner and on OpenRCX extraction with the kit's one RC corner. The
