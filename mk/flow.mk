@@ -37,8 +37,7 @@ endef
 $(FLOW_BUILD)/synth.inputs: $(FLOW_RTL) flow/scripts/synth.tcl $(FLOW_SETTINGS) FORCE
 	$(flow_stamp)
 
-# Yosys runs ABC and some passes on a pool of threads, and with more than one the internal net names
-# changed from run to run; one thread gave the same netlist each time.
+# Yosys runs ABC and some passes on a pool of threads; one thread takes out the order in which they finish.
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL_FILES="$(FLOW_RTL)" YOSYS_MAX_THREADS=1 yosys -q -c flow/scripts/synth.tcl)
 

@@ -100,12 +100,17 @@ only on the pending row that it no longer needed::
 
 The row was taken out of ``signoff/pending``.
 
-Synthesis that repeats
-----------------------
+Synthesis that does not repeat
+------------------------------
 
 Runs 6 and 7 gave netlists of the same size with other internal names. Twelve
 syntheses of one commit, with the parser on one thread, came out in six
 versions, and two runs in the same folder differed. Yosys runs ABC and some
-passes on a pool of threads. With ``YOSYS_MAX_THREADS=1`` three syntheses
-started seconds apart, in three folders, gave the same netlist byte for byte.
-The flow now sets it, and the parser runs on one thread as well.
+passes on a pool of threads, and with ``YOSYS_MAX_THREADS=1`` three syntheses
+started seconds apart in three folders gave the same netlist, so the flow now
+sets it. That did not settle it: runs 9 and 10, from clean checkouts of two
+commits with the same RTL and synthesis script, again differ in 288 lines of
+the netlist, all internal names under ``u_control_registers``. With address
+randomization off as well (``setarch -R``), two of three syntheses in
+different folders agreed. The cause is not found, so a run is not repeatable
+to the cell, and each release is judged on its own run.
