@@ -24,7 +24,10 @@ switch $step {
   hold - fast {
     # scan enable is left free, so that the scan inputs get hold repair as well
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 5
+    # The routed wires took up to 17 ps of hold at FF from the placement estimate (run 9: +5.0 ps after
+    # the tree, -12.3 ps routed), and the 428 buffers that the ECO then needed on the bus inputs could not
+    # be routed. Hold is repaired here with that margin, so that the ECO mends only stragglers.
+    repair_timing -hold -hold_margin 17
   }
   recover {
     # setup again after the hold buffers, keeping them
