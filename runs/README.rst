@@ -20,6 +20,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 5      ``350f55c``  final      +15.5     0.0       +2.0    0         0      10,530
 6      ``d2e87b9``  final      +23.2     0.0       +0.2    0         0      10,542
 7      ``1404e4b``  ECO        -44.5     -1688.1   -11.7   0         68     n/a
+8      ``4960f6d``  route      -13.8     -284.5    -11.6   0         0      n/a
+9      ``b2b428d``  ECO        -35.5     -2705.3   -12.3   0         805    n/a
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -41,3 +43,12 @@ Records:
   of the routed database ahead of the ECO).
 - ``signoff_3.rst``: trial sign-off run 3 and trial 4, run 6's database with the fourth
   ECO round applied by hand, with ``signoff_3_verdict.txt``.
+- ``flow_8.rst``: run 8, stopped after its route; the cause of run 7's ECO
+  violations (both bus stages by the south pins), the bus regions' trial
+  placement, trial 5 of the slew round's split on run 6's database, and the
+  synthesis that does not repeat.
+- ``flow_9.rst``: run 9, the first with the bus regions, stopped in the ECO's
+  hold round on 805 routing violations around 428 hold buffers (its slack and
+  hold are those of the routed database ahead of the ECO). Run 10, a clean
+  checkout of ``ef65a25`` with the same hold margin, was stopped at the route
+  and has no row.
