@@ -24,10 +24,16 @@ switch $step {
   hold - fast {
     # scan enable is left free, so that the scan inputs get hold repair as well
     unset_case_analysis [get_ports scan_en]
-    # The routed wires took up to 17 ps of hold at FF from the placement estimate (run 9: +5.0 ps after
-    # the tree, -12.3 ps routed), and the 428 buffers that the ECO then needed on the bus inputs could not
-    # be routed. Hold is repaired here with that margin, so that the ECO mends only stragglers.
-    repair_timing -hold -hold_margin 17
+
+    # Routing took up to 17 ps of hold at FF from the paths of the data inputs, which the placement
+    # estimate does not show (runs 8 and 9), and the ECO could not route the hundreds of buffers that
+    # they then needed. Those inputs are held to 12 ps more here, so that the ECO mends only stragglers.
+    # A margin of 17 ps on every path needed more than 10,000 buffers.
+    set input_hold_margin 12
+    set_input_delay {*}$::east -min -$input_hold_margin $::east_receive
+    set_input_delay {*}$::west -min -$input_hold_margin $::west_receive
+    set_input_delay {*}$::core -min -$input_hold_margin [concat $::fabric_inputs [get_ports bus_in*]]
+    repair_timing -hold -hold_margin 5
   }
   recover {
     # setup again after the hold buffers, keeping them
