@@ -98,7 +98,17 @@ only on the pending row that it no longer needed::
     FAIL  electrical   13 of 14 items passed, 223 s
             fail pending/slew/*: nothing fails under the pending row oxheart_rpe:electrical:slew/*: remove the row
 
-The row was taken out of ``signoff/pending``.
+The row was taken out of ``signoff/pending``. A whole ``signoff run`` of the
+same layout after it (``signoff_trial5_verdict.txt``) passed 28 checks and
+failed only the static drop of run 6's first grid, as before::
+
+    FAIL  ir           0 of 2 items passed, 754 s
+            fail drop/VDD: 3.947 % (at most 3), 24.9 mV at u_receive_e_buffer.g_macro[1].u_sram.u_macro (150.641, 66.72)
+            fail drop/VSS: 3.4011 % (at most 3), 21.4 mV at u_receive_e_buffer.g_macro[2].u_sram.u_macro (150.641, 37.632)
+    SIGNOFF FAIL oxheart_rpe (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup there is +23.2 ps (func, SS) and hold +0.2 ps (func, FF), run 6's
+figures, since the split touched only the one net.
 
 Synthesis that does not repeat
 ------------------------------
