@@ -89,9 +89,9 @@ if {$round eq "hold"} {
     dict set nets [$net getName] $net
   }
 
-  # A net with many loads keeps its driver, and its far half gets a buffer of the driver's size at that
-  # half's centre, because a larger driver no longer helps once the wire sets the edge. Other nets have
-  # their driver raised.
+  # A net with many loads keeps its driver for its near half, and its far half gets a buffer of the
+  # driver's size at that half's centre, because a larger driver no longer helps once the wire sets the
+  # edge. Other nets have their driver raised.
   set split_loads 16
   set split_count 0
   foreach {name net} $nets {
@@ -140,8 +140,18 @@ if {$round eq "hold"} {
       set sum_x [expr {$sum_x + [lindex $entry 1]}]
       set sum_y [expr {$sum_y + [lindex $entry 2]}]
     }
+    # A buffer's far half gets a copy of it on the same input, so that those loads see no extra stage; run
+    # 12's split put a buffer behind the driver instead and lost 14 ps of setup on the transmit outputs.
+    # Any other driver gets a buffer behind it.
     set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
+    set source $net
+    if {[string match BUF* [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set source [$iterm getNet]
+        }
+      }
+    } else {
       set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     }
     incr split_count
@@ -156,7 +166,7 @@ if {$round eq "hold"} {
     }
     foreach iterm [$buffer getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $net
+        $iterm connect $source
       } elseif {[$iterm isOutputSignal]} {
         $iterm connect $far_net
       }
