@@ -321,18 +321,18 @@ macros to the power of the workload run.
 ==================================  ===========  =========================
 figure                              value        measured by
 ==================================  ===========  =========================
-static IR drop on VDD, SS           3.95%        whole sign-off run 2
-static IR drop on VSS, SS           3.40%        whole sign-off run 2
-power on ``test=workload``, SS      120.6 mW     whole sign-off run 2
-macros' share of that power         87.0 mW      whole sign-off run 2
+static IR drop on VDD, SS           1.94%        run 12
+static IR drop on VSS, SS           1.70%        run 12
+power on ``test=workload``, SS      121.9 mW     run 12
+macros' share of that power         87.0 mW      run 12
 ==================================  ===========  =========================
 
-Run 2 was fed at the landing pads above, on the grid of run 2, and missed the
-limit at the east receive macros, each of which draws about 7.4 mW (its
-Liberty power on the workload and the specification's 2 mW). The grid now
-has M7 straps over every macro and twice the M5 straps, which the placed
-estimate puts at 1.8%; no whole run has measured it yet. At 0.63 V the
-120.6 mW is a mean current of about 191 mA on each net, or 12 mA a bump.
+Run 12 was fed at the landing pads above, on the grid that the flow builds
+now, with M7 straps over every macro and twice the M5 straps over them. Its
+worst drop is 12.2 mV, about 2% of the supply counted from the pads. Each
+macro draws about 7.4 mW (its Liberty power on the workload and the
+specification's 2 mW). At 0.63 V the 121.9 mW is a mean current of about 194 mA on each net, or
+12 mA a bump.
 
 Clocks
 ------

@@ -22,6 +22,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 7      ``1404e4b``  ECO        -44.5     -1688.1   -11.7   0         68     n/a
 8      ``4960f6d``  route      -13.8     -284.5    -11.6   0         0      n/a
 9      ``b2b428d``  ECO        -35.5     -2705.3   -12.3   0         805    n/a
+11     ``ae62a3a``  tree       n/a       n/a       n/a     n/a       n/a    n/a
+12     ``3d22348``  final      -21.5     -731.6    +0.05   0         7      10,792
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -52,3 +54,10 @@ Records:
   hold are those of the routed database ahead of the ECO). Run 10, a clean
   checkout of ``ef65a25`` with the same hold margin, was stopped at the route
   and has no row.
+- ``flow_12.rst``: run 11, stopped at the hold repair's buffer limit, and
+  run 12, the second grid's first whole run (static drop 1.94% and 1.70%,
+  slew met; setup, one DRC rule and the clk_core insertion missed), with
+  ``flow_12_verdict.txt``, ``trunk_report_12.rst`` and trial 7, the slew
+  round's copy split on run 12's database. Run 12's slack and hold are
+  sign-off's, its DRC count the deck's markers in the sampled windows, and
+  its area sign-off's cell area plus the macros.

@@ -54,8 +54,9 @@ Setup. The ECO's setup rounds left +1.2 ps on the control reset's fanout to
 buffer stood behind the driver, so the far 64 loads saw one more stage (72
 ps) and the outputs fell to -12.7 ps in the flow's report and -21.5 ps at
 sign-off. The split now gives a buffer's far half a copy of the buffer on the
-same input (``eco.tcl`` after ``3d22348``). Trial 7 ran that round by hand on
-run 12's database before the slew round, then fill::
+same input (``eco.tcl`` of ``c593062``). Trial 7 ran the new slew round by hand
+on run 12's database as it stood before its own slew round (``6_3_eco``),
+then fill::
 
     eco slew: net net14648 split, 64 of 128 loads on eco_slew_split_1 (BUFx24_ASAP7_75t_L)
     eco SS setup worst 1.2 ps total 0.0 ps failing 0
@@ -74,6 +75,15 @@ DRC. Seven markers of M4.AUX.3 lie on one vertical line at x = 29.47 um,
 from y = 57.5 to 62 um. The rule's deck failed only on the tool's sample of
 48 windows. Not traced in this session.
 
-Still unchecked on run 12: the scan shift and four-state simulations of its
-final netlist, the floorplan and views checks and the netlist wrap latency,
-which ``make signoff`` runs after the trunk report, did not run.
+Record. The record check fails because ``runs/signoff.csv`` still holds
+run 1's figures (cell area 7,720.6 um2 and setup +15.5 ps, against 7,983.3
+um2 and -21.5 ps here); it is rewritten by ``--record`` on the run that is
+signed off.
+
+After the sign-off, the steps that ``make signoff`` runs after the trunk
+report were run by hand on the same build: the views check passed at every
+corner, with the AXI arcs, the floorplan check passed on the placed and the
+final layout, and ``sim/wrap_latency.py`` read a worst netlist wrap latency of
+7 cycles (``test=wrap_east``, ``steer``, ``oam``, ``stopped_clock``). The feed
+check and the scan shift and four-state simulations of run 12's netlist were
+not run. The trunk report is kept as ``trunk_report_12.rst``.

@@ -15,49 +15,51 @@ clock gating. The chip carries six instances.
 fill light blue, scan flops and clock gates dark blue, macros grey, channel
 keep-outs hatched, pins red).*
 
-**Status: not signed off.** Whole sign-off run 2 (`make signoff` on the
-scripts of `d2e87b9`: the flow to GDS and views, then `signoff run
-signoff/oxheart_rpe.toml`, both modes, SS, TT and FF, extracted parasitics)
-ends `SIGNOFF OPEN`: 27 checks pass, and two stand in `signoff/pending`:
-static IR drop (3.95% VDD, 3.40% VSS against 3%, down from 14.1% and 18.1% in
-run 1) and slew on the loads of one buffer (worst 0.336 ns against 0.32 ns).
-A fourth ECO round cleared that slew at SS and TT in trials on run 2's
-database, and left 4 pins at 0.321 ns at FF. A second grid (`f2ecd2b`) estimates 1.8%
-on the placed design, and its whole run (run 7, from a clean checkout of
-`1404e4b`) stopped in the ECO on 68 routing violations, so it is not
-measured. Release 1.0 is not made. The block is one flat level, so this flat
-timing is the sign-off timing itself. **RTL freeze** is at commit `60f7958`
-(the RTL has not changed since), with the outline 156.978 um wide by 143.100
-um high, 22,464 um2, which the flow now takes from its settings. The figures
-below are from run 2 unless the table says otherwise.
+**Status: not signed off, release 1.0 not made.** The latest whole run is
+run 12 (`make signoff` from a clean checkout of `3d22348`, figures in
+`runs/flow_12.rst`). It is the first whole run with the second power grid, the
+bus stages held in the spine and the new ECO slew round, and it meets the
+static IR drop (1.94% VDD, 1.70% VSS, against 3%) and slew at every corner,
+which were the two open items of run 2. `signoff run` on it ends `SIGNOFF
+FAIL`, 26 checks passing: setup misses by 21.5 ps at SS, because the slew
+round's split put a buffer stage in front of the transmit outputs, and seven
+M4.AUX.3 DRC markers stand at one spot of the west half. Its trunk report
+misses the clk_core insertion target by 1.7 ps (351.7 ps against 350 ps),
+which stopped `make signoff` before its last steps. The split was corrected
+(`c593062`), and trial 7, the corrected round on run 12's database, passed
+slack and electrical; a whole run with it has not been made. The block is
+one flat level, so this flat timing is the sign-off timing itself. **RTL
+freeze** is at commit `60f7958` (the RTL has not changed since), with the
+outline 156.978 um wide by 143.100 um high, 22,464 um2. The figures below are
+from run 12 unless the table says otherwise.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| throughput, at least 4 blocks per cycle on every port | 4.000 | whole sign-off run 2, test=workload, `d2e87b9` |
-| wrap latency, at most 8 cycles, RTL bench | 7 (worst of all runs) | whole sign-off run 2, `d2e87b9` |
-| wrap latency, at most 8 cycles, final netlist | 7 (test=wrap_east, steer, oam, stopped_clock) | `make wrap-latency` on run 2's gate-level runs, `d2e87b9` |
-| setup, func and shift, SS/TT/FF, 5% OCV, 27 ps uncertainty | +23.2 ps worst (func, SS) | whole sign-off run 2, `d2e87b9` |
-| hold, every mode and corner, 8 ps uncertainty | +0.2 ps worst (func, FF) | whole sign-off run 2, `d2e87b9` |
-| slew, capacitance, fanout | **missed**: 11 pins over 0.32 ns at SS, 12 at FF, worst 0.336 ns (pending); 6 at FF, 0.3246 ns, after the fourth ECO round | whole sign-off run 2, `d2e87b9`; trial run 3 |
-| insertion delay, clk_core and clk_rx 350 ps, clk_cfg 420 ps | clk_core 323.4, clk_rx_e 218.6, clk_rx_w 211.0, clk_cfg 315.3 ps (latest, SS) | trunk report, `runs/trunk_report_2.rst`, `d2e87b9` |
-| skew, 80 ps per domain | clk_core 46.2, clk_rx_e 28.1, clk_rx_w 22.7, clk_cfg 6.1 ps | trunk report, `d2e87b9` |
-| regional enables meet setup at their gates | +306.9 ps worst | trunk report, `d2e87b9` |
-| static IR drop, 3% per rail at SS | **missed**: 3.95% VDD, 3.40% VSS (pending) | whole sign-off run 2, `d2e87b9` |
-| Vt mix, SLVT at most 35% of cells | 0.2% (99 of 49,826) | final report, `d2e87b9` |
-| utilization 46% (placed cells and macros) | 46% at placement; 50.2% final, fill aside | floorplan check, `d2e87b9` |
-| outline stated at freeze, die area at most 22,464 um2 | 156.978 x 143.100 um, 22,463.6 um2 | whole sign-off run 2 (goals), `d2e87b9` |
-| signal layers M1 to M7 | M2 to M7; routing check passes | whole sign-off run 2, `d2e87b9` |
-| cells, at most 96,000 planned | 49,826 final (41,279 synthesized) | whole sign-off run 2, `d2e87b9` |
-| line and branch coverage, 90% | 98.6% lines, 95.9% branches | whole sign-off run 2, `d2e87b9` |
-| mutants, 85% of 30 and 70% of 20 in control | 96.7% and 95.0% (2 survivors, below) | whole sign-off run 2, `d2e87b9` |
-| DRC, LVS | pass (DRC on 48 of 240 windows; LVS traced wiring, ASAP7 has no deck) | whole sign-off run 2, `d2e87b9` |
-| power (recorded, no limit) | 120.6 mW on test=workload at SS, 87.0 mW of it in the macros | whole sign-off run 2, `d2e87b9` |
+| throughput, at least 4 blocks per cycle on every port | 4.000 | run 12, test=workload, `3d22348` |
+| wrap latency, at most 8 cycles, RTL bench | 7 (worst of all runs) | run 12, `3d22348` |
+| wrap latency, at most 8 cycles, final netlist | 7 (test=wrap_east, steer, oam, stopped_clock) | `sim/wrap_latency.py` on run 12's gate-level runs, `3d22348` |
+| setup, func and shift, SS/TT/FF, 5% OCV, 27 ps uncertainty | **missed**: -21.5 ps (func, SS, tx_e_data; pending); met with the corrected slew round in trial 7 (slack only) | run 12, `3d22348`; trial 7, `c593062` |
+| hold, every mode and corner, 8 ps uncertainty | +0.05 ps worst (func, FF) | run 12, `3d22348` |
+| slew, capacitance, fanout | met at every corner | run 12, `3d22348` |
+| insertion delay, clk_core and clk_rx 350 ps, clk_cfg 420 ps | **missed**: clk_core 351.7; clk_rx_e 219.5, clk_rx_w 248.8, clk_cfg 334.8 ps (latest, SS) | trunk report, `runs/trunk_report_12.rst`, `3d22348` |
+| skew, 80 ps per domain | clk_core 78.3, clk_rx_e 27.3, clk_rx_w 57.8, clk_cfg 12.1 ps | trunk report, `3d22348` |
+| regional enables meet setup at their gates | +502.6 ps worst | trunk report, `3d22348` |
+| static IR drop, 3% per rail at SS | 1.94% VDD (12.2 mV), 1.70% VSS | run 12, `3d22348` |
+| Vt mix, SLVT at most 35% of cells | 0.1% (54 of 53,262) | flow's final report, `3d22348` |
+| utilization 46% (placed cells and macros) | 46% at placement; 51.4% final, fill aside | floorplan check, `3d22348` |
+| outline stated at freeze, die area at most 22,464 um2 | 156.978 x 143.100 um, 22,463.6 um2 | run 12 (goals), `3d22348` |
+| signal layers M1 to M7 | M2 to M7; routing check passes | run 12, `3d22348` |
+| cells, at most 96,000 planned | 53,262 final | run 12, `3d22348` |
+| line and branch coverage, 90% | 98.6% lines, 95.9% branches | run 12, `3d22348` |
+| mutants, 85% of 30 and 70% of 20 in control | 96.7% and 95.0% (2 survivors, below) | run 12, `3d22348` |
+| DRC, LVS | **DRC missed**: 7 markers of M4.AUX.3 (pending; 48 of 240 windows sampled); LVS passes (traced wiring, ASAP7 has no deck) | run 12, `3d22348` |
+| power (recorded, no limit) | 121.9 mW on test=workload at SS, 87.0 mW of it in the macros | run 12, `3d22348` |
 
 Figures come from the runs named. Paths through the register file macro are
-estimates, since its timing view is typical only. Run 2's record is
-`runs/signoff_2.rst`, run 1's `runs/signoff_1.rst`, and the power grid's
+estimates, since its timing view is typical only. Run 12's record is
+`runs/flow_12.rst`, run 2's `runs/signoff_2.rst`, and the power grid's
 diagnosis and fixes are in `runs/grid_1.rst`.
 
 The run table and the record of each run that decided something are in
@@ -85,57 +87,61 @@ Closed:
   session each, netlist, SPEF, SDC for func and shift) in
   `build/flow/views`.
 - The scan-out slew misses of run 1 (the chains now end by their pins).
-- The power grid's diagnosis: run 1's drop was the spreading from single feed
-  points on sparse M8 and M9 straps; the feed is now the chip's bump lattice
-  with 16 um pads, stated in `doc/integration.rst`, and M8 and M9 are nearly
-  solid (`runs/grid_1.rst`).
+- Static IR drop: run 1's drop was the spreading from single feed points on
+  sparse M8 and M9 straps; the feed is now the chip's bump lattice with 16 um
+  pads, stated in `doc/integration.rst`, M8 and M9 are nearly solid, and the
+  second grid adds M7 straps and doubled M5 straps over every macro. Run 12
+  measured 1.94% and 1.70% (`runs/grid_1.rst`, `runs/flow_12.rst`).
+- Slew: the bus stages are held in the spine as the plan places them, so the
+  bus wires run in short legs, and the ECO's slew round splits nets with many
+  loads. Run 12 met slew, capacitance and fanout at every corner.
+- The AXI ports' arcs in the Liberty views: `write_timing_model` relates arcs
+  only to clocks on ports, so `views.tcl` measures the AXI ports on clk_cfg
+  and adds their arcs against `clk_core` (`doc/integration.rst`). The views
+  check passes at every corner on run 12's views.
 - `make signoff` rebuilds everything from a clean checkout and runs the
-  command with the project's own scripts. On run 2's database the trunk
-  report meets every target, the scan shift simulation passes through all 32
-  chains of the final netlist, both four-state simulations pass, the
-  floorplan check passes on the placed and the final layout, the feed points
-  match the grid, and the netlist wrap latency is 7 cycles.
+  command with the project's own scripts. On run 2's database every step of
+  it passed except the sign-off itself; on run 12 the views check, the
+  floorplan check and the netlist wrap latency (7 cycles) pass.
 - Integration notes for the chip team (`doc/integration.rst`).
 - RTL freeze at `60f7958`, outline 156.978 x 143.100 um (22,464 um2).
 
 Open (each in `signoff/pending` where sign-off judges it):
 
-- Static IR drop, 3.95% on VDD and 3.40% on VSS in run 2, at the east receive
-  macro column. Each macro draws 7.4 mW, and its current ran along M6 to the
-  core's M7. The second grid (M7 straps and doubled M5 straps over every
-  macro, `f2ecd2b`) estimates 1.8% on the placed design and passed a trial
-  global route with no overflow; two grids have been tried so far.
-- Slew on the loads of one 55-load buffer in the west loopback mirror (run 2:
-  worst 0.329 ns at SS, 0.336 ns at FF). The fourth ECO round (`2273d5d`)
-  raised the buffer two sizes, judging SS (trial run 3: SS and TT pass, 6 pins
-  at 0.3246 ns at FF), and now judges SS and FF and raises four sizes (trial
-  4: 4 pins at 0.321 ns at FF). The net's wire sets the edge now, so the round
-  must split such nets.
-- Run 7, the release attempt from a clean checkout of `1404e4b`, stopped in
-  the ECO's setup round: 68 routing violations around the round's new buffers
-  in the splice logic stayed through every iteration and through a full
-  reroute from the global routes (`runs/flow_7.rst`). Its placement was worse
-  than run 2's (setup -44.5 ps at route against +9.6 ps).
-- Two syntheses of the same RTL and scripts (runs 6 and 7) gave netlists of
-  the same size with different internal names, so the flow is not repeatable
-  to the cell, and a release run can differ from the run that was judged.
-- The Liberty views carry no timing arcs for the AXI ports.
-  `write_timing_model` relates arcs only to clocks on the block's ports, and
-  the AXI registers run on clk_cfg, which the block makes inside. The views
-  check (`flow/scripts/check_views.py`, part of `make signoff`) fails on this alone
-  for each corner, so `make signoff` ends with one failed step. The chip must
-  time the AXI interface from the netlist and SDC until this is solved.
-- Release 1.0 is not made: no run has given SIGNOFF PASS, the release run
-  (run 7) did not finish, and `signoff run --release` has not been run. The
-  hand-off views and integration notes exist; no tag is set.
+- Setup at SS, -21.5 ps in run 12 on the control reset's fanout to
+  `tx_e_data`. The ECO's slew round split that 128-load net with a buffer
+  behind its driver, one stage more for the far half. The round now puts a
+  copy of the driver on the same input (`c593062`); trial 7 with it on run
+  12's database passed slack (39 of 39) and electrical, and no whole run has
+  it yet.
+- Seven DRC markers of M4.AUX.3 ('M4 may not bend') on one line at x = 29.47
+  um, y = 57.5 to 62 um, in run 12; not traced. Run 6's layout had none.
+- The clk_core insertion in run 12's trunk report is 351.7 ps against the
+  350 ps target (skew 78.3 ps, within 80), up from 323 ps in run 2 after the
+  6,373 hold buffers on the data inputs and the bus regions. The trunk report
+  fails on it, so `make signoff` stopped before the sign-off, whose run and
+  later steps were made by hand on the same build.
+- The record check fails while `runs/signoff.csv` holds run 1's figures; it
+  is rewritten with `--record` on the run that is signed off.
+- Release 1.0 is not made, no tag is set, and `signoff run --release` has not
+  been run: no run has given SIGNOFF PASS. Issue 9's views and integration
+  notes are in place; the release waits for one whole run with every fix of
+  this list.
+- Synthesis does not repeat: runs 9 and 10, of the same RTL and synthesis
+  script, named 288 internal nets differently, even with Yosys on one thread
+  (`runs/flow_8.rst`). Each release is judged on its own run.
+- Run 12's feed check and the scan shift and four-state simulations of its
+  netlist were not run, since make stopped at the trunk report; they passed
+  on run 2's netlist.
 - Two mutants survive, and no test can catch them: a reset term of the
   loopback gate enable (the loopback region has no register with a reset, and
   every looped lane is reloaded at least three edges after its gate opens),
   and the one-edge lag of the restart hold copy on the AXI outputs (the
   interface allows either edge).
-- DRC ran on 48 of the die's 240 windows, the tool's sample; 46,065 markers in
+- DRC ran on 48 of the die's 240 windows, the tool's sample; 46,452 markers in
   16 rules that stock blocks break too are not judged by the tool.
-- Hold at the fast corner is +0.2 ps in run 2, the least margin of any check.
+- Hold at the fast corner is +0.05 ps in run 12, the least margin of any
+  check.
 
 ## How to build and test
 
