@@ -72,8 +72,11 @@ clk_core arrival from 323 to 352 ps, in the west loopback (348 ps) and bus
 ps). Not addressed in this session.
 
 DRC. Seven markers of M4.AUX.3 lie on one vertical line at x = 29.47 um,
-from y = 57.5 to 62 um. The rule's deck failed only on the tool's sample of
-48 windows. Not traced in this session.
+from y = 57.5 to 62 um, 1.53 um apart. That line is 0.09 um inside the east
+edge of the west receive macro ``g_macro[4]`` (x = 21.203 to 29.563 um, R0),
+on the side away from its signal pins. The macro's M4 supply pins and the
+macro grid's vias are the likely shapes there, but the cause is not traced
+yet. The deck found them in the tool's sample of 48 windows.
 
 Record. The record check fails because ``runs/signoff.csv`` still holds
 run 1's figures (cell area 7,720.6 um2 and setup +15.5 ps, against 7,983.3
