@@ -71,30 +71,21 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/route.inputs
 	$(call backend_judge,route,$@,$(FLOW_BUILD)/6_route.spef)
 
 # timing ECO on the routed database with its extracted parasitics: the clock pins' slew at TT first, since
-# it moves clock arrivals, then hold at SS and FF together, then setup at SS alone, twice, since rerouting
-# moves the slack of the nets it touches, then the drivers of the nets still over the slew or capacitance
-# limit, and hold once more, since the setup and slew rounds resize and split after the hold round; a
-# round with nothing to mend passes its database on. Each round keeps its database, so that an
-# interrupted ECO goes on from the last round that ended.
+# it moves clock arrivals, then hold at SS and FF together, then setup
+# at SS alone, twice, since rerouting moves the slack of the nets it touches, then the drivers of the nets
+# still over the slew or capacitance limit, and hold once more, since a raised driver is faster (run 16's
+# slew round left the path from scan_in[5] 3.9 ps short of hold at FF); a round with nothing to mend
+# passes its database on
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/6_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl $(BACKEND_TCL) FORCE
 	$(backend_stamp)
 
-define backend_eco
-	$(call backend_run,eco_$(1),FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=$(2) FLOW_IN=$(basename $(notdir $<)) FLOW_OUT=$(basename $(notdir $@)) $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-endef
-
-$(FLOW_BUILD)/6_0_eco.odb: $(FLOW_BUILD)/eco.inputs
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call backend_run,eco_clock,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=clock FLOW_IN=6_route FLOW_OUT=6_0_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/6_0_eco.odb
-	$(call backend_eco,hold,hold)
-$(FLOW_BUILD)/6_2_eco.odb: $(FLOW_BUILD)/6_1_eco.odb
-	$(call backend_eco,setup,setup)
-$(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_eco.odb
-	$(call backend_eco,setup_again,setup)
-$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_eco.odb
-	$(call backend_eco,slew,slew)
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_4_eco.odb
-	$(call backend_eco,hold_again,hold)
+	$(call backend_run,eco_hold,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=hold FLOW_IN=6_0_eco FLOW_OUT=6_1_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_run,eco_setup,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_1_eco FLOW_OUT=6_2_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_run,eco_setup_again,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_2_eco FLOW_OUT=6_3_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_run,eco_slew,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=slew FLOW_IN=6_3_eco FLOW_OUT=6_4_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_run,eco_hold_again,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=hold FLOW_IN=6_4_eco FLOW_OUT=6_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
 	$(call backend_judge,eco,$@,$(FLOW_BUILD)/6_eco.spef)
 
 # fill, final database, netlist, parasitics and GDS

@@ -11,11 +11,13 @@ set output $build/$::env(FLOW_OUT)
 # The clock round judges the clock pins' slew at TT, where sign-off limits it.
 set corners [dict get {clock TT hold {SS FF} setup SS slew {SS FF}} $round]
 load_design $input.odb $corners
+read_mode_constraints func
+set_dont_touch $cfg_clock_buffer
+hold_divider_path
 set_wire_models
-# The parasitics come before the constraints, as in sign-off: the port budgets count from the register
-# whose clock arrival lies nearest the mean, which the constraints pick when they are read. Read ahead of
-# the parasitics, they picked a pin 11.5 ps later at FF than sign-off's, so run 17's ECO saw the path from
-# scan_in[5] at +7.6 ps of hold where sign-off saw -3.9 ps.
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 foreach corner $corners {
   if {[llength $corners] > 1} {
     read_spef -corner $corner $input.spef
@@ -23,12 +25,6 @@ foreach corner $corners {
     read_spef $input.spef
   }
 }
-read_mode_constraints func
-set_dont_touch $cfg_clock_buffer
-hold_divider_path
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # The setup round mends slew and capacitance as well: long nets of the ports and the bus exceed the
 # Liberty limits once extracted.
 # Clock pins of registers, clock gates and macros over the slew target at TT, by net. Sign-off allows 60 ps
@@ -72,11 +68,9 @@ if {$round eq "clock"} {
   set failing [expr {[sta::endpoint_violation_count max] + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 puts "eco $round: $failing failing endpoints and pins"
-# The database is written last, so that a round cut off in its writing leaves no database for make to
-# take as done.
 if {$failing == 0} {
-  file copy -force $input.spef $output.spef
   write_db $output.odb
+  file copy -force $input.spef $output.spef
   exit
 }
 
@@ -334,9 +328,9 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
+write_db $output.odb
 extract_routed $output.spef
 if {$round eq "clock"} {
   set left [clock_slew_misses $clock_slew_target]
   puts "eco clock: [llength [concat {*}[dict values $left]]] clock pins over $clock_slew_target ps after the round"
 }
-write_db $output.odb
