@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the release commit ``d89def5`` (tag ``v1.0``) with run 18's
+Release 1.0 is the release commit ``d89def5`` with run 18's
 database. ``d89def5`` holds the flow scripts of ``d97c938``, from which run 18
 built the layout, and adds only the record that ``signoff run --record`` wrote
 on run 18's build and the emptied pending list.

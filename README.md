@@ -15,7 +15,7 @@ clock gating. The chip carries six instances.
 cells and fill light blue, scan flops and clock gates dark blue, macros grey,
 channel keep-outs hatched, pins red).*
 
-**Status: signed off; release 1.0 is commit `d89def5`, tag `v1.0`.**
+**Status: release 1.0 is commit `d89def5`, signed off. Release 1.1 (the forced switch, an ECO on release 1.0's database) is in progress.**
 `signoff run --release` on run 20 ended `SIGNOFF PASS` (29 checks passed, in
 the func and shift modes at SS, TT and FF), as did run 20's `make signoff`
 from a clean checkout of the release commit. Its trunk report met every
@@ -175,7 +175,7 @@ targets:
 Build outputs go to `build/`. The backend's thread count is pinned by
 `BACKEND_THREADS` (8 unless given); runs 15 to 20 used 7, and release 1.0
 is rebuilt with `make signoff BACKEND_THREADS=7` from a clean checkout of
-`v1.0`.
+`d89def5`.
 
 ## Tools
 
