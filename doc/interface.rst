@@ -237,7 +237,8 @@ offset   name        type  domain      fields (reset value)
 =======  ==========  ====  ==========  ===========================================
 0x000    ID          RO    cfg         31:0 0x52504501
 0x004    CONTROL     RW    cfg         0 enable_e (0), 1 enable_w (0), 2 steer (0),
-                                       3 calendar_b (0), 7:4 node_id (0)
+                                       3 calendar_b (0), 7:4 node_id (0),
+                                       8 force_e (0), 9 force_w (0)
 0x008    PACE        RW    cfg         5:0 numerator (25), 13:8 denominator (36)
 0x00c    HOLDOFF     RW    cfg         15:0 hold-off time in timer ticks (0)
 0x010    WTR         RW    cfg         15:0 wait-to-restore time in timer ticks (256)
@@ -250,8 +251,13 @@ offset   name        type  domain      fields (reset value)
                                        20 calendar_b in use
 =======  ==========  ====  ==========  ===========================================
 
+``force_e`` and ``force_w`` were added in release 1.1.
+
 A timer tick is 64 clk_core cycles. Variants are 0 normal, 1 wrapped,
 2 steered. ``steer`` selects which protection variant a switched port uses.
+``force_x`` switches span x from software, as given in `Forced switch`_.
+CONTROL bits 7:0 are written with byte strobe 0 and bits 9:8 with byte
+strobe 1, so a write that strobes byte 1 sets both force bits from its data.
 ``calendar_b`` selects calendar B for both ports from the next calendar
 position 0. The pacer fires ``numerator`` times in every ``denominator``
 clk_core cycles. A numerator of zero, or one that is not below the
@@ -384,11 +390,13 @@ rst_core_n    Pacer, calendar position, PSM, timers, readers, add skids, drop,
               transmit and all core counters and mirrors are cleared.
               ``tx_x_valid``, ``add_x_ready`` and ``drop_x_valid`` are low.
               Accesses to core-domain registers and map reads complete with
-              SLVERR. Control registers and map contents are kept. The readers
-              hunt again after release.
+              SLVERR. Control registers and map contents are kept, a force
+              included. The readers hunt again after release.
 rst_cfg_n     The AXI slave and the control registers return to their reset
-              values, so both ports are disabled and drain. All AXI valid and
-              ready outputs are low. Map contents are kept.
+              values, so both ports are disabled and drain, and no span is
+              forced. The core domain sees the reset values of the control
+              registers from edge R+1 on. All AXI valid and ready outputs are
+              low. Map contents are kept.
 rst_rx_x_n    Port x's receive input, tagger, OAM monitor and write pointer are
               cleared. The port raises signal fail (``receive in reset``) and
               its reader hunts again after release. The first received
@@ -420,6 +428,95 @@ until port x is enabled again, has realigned, and its wait-to-restore has
 run. After a core reset both readers report signal fail until they align, so
 both spans switch and then revert in the same way.
 
+Forced switch
+-------------
+
+Setting ``CONTROL.force_x`` switches span x from software, so that its fibre
+can be worked on without being pulled. The span is switched as on a signal
+fail of port x, but at once, whatever ``HOLDOFF`` holds. The node sends SF
+with the switched bit set on the span, so the neighbour switches too, and
+both ends loop the span's traffic. Clearing the bit releases the span as a
+signal fail that clears: the node sends WTR until the wait-to-restore has run
+out, and the span then reverts on NR from the neighbour.
+
+The core domain sees ``force_x`` as CONTROL holds it, and as 0 while the
+control domain is in reset. The first wrapped block leaves on the far port
+within 8 clk_core cycles of the clk_cfg edge at which CONTROL takes the write
+that sets the bit, as for a signal fail. A force however short switches the
+span for at least the wait-to-restore, and with ``WTR`` = 0 for at least 65
+cycles after it clears, because received APS is not trusted while the span
+is forced nor in those 65 cycles.
+
+``PSM_STATUS`` keeps its layout. Its ``sf_x`` bit shows the port's own signal
+fail only, and ``switched_x`` and ``wtr_x`` show the state of the span, so a
+span switched by the force alone reads switched with ``sf_x`` low. The force
+is read from CONTROL. The values below are ``PSM_STATUS`` bits 9:0 with span e
+forced, ``steer`` clear and node 3, and ``APS_TX`` of port e. Span w gives the
+mirror values (0x201 for 0x104).
+
+======================================  ========================================
+case                                    outcome
+======================================  ========================================
+force set, span not switched            Switched at the first clk_core edge
+                                        after the edge at which CONTROL takes
+                                        the write, without a hold-off: 0x104,
+                                        ``APS_TX`` 0x01b3.
+force set during a hold-off             Switched at the same edge, before the
+                                        hold-off ends: 0x010, then 0x114.
+force set during the wait-to-restore    SF again from that edge (0x144, then
+                                        0x104). The WTR that ran is dropped and
+                                        a whole WTR runs after the release.
+force set while REMOTE                  ``APS_TX`` goes from 0x0103 to 0x01b3.
+                                        ``PSM_STATUS`` stays 0x104.
+force set while sf_x is set             No change: 0x114, ``APS_TX`` 0x01b3.
+force cleared while sf_x is set         No change. The span stays switched
+                                        without a new hold-off, and the WTR
+                                        starts when sf_x clears.
+sf_x rises or falls while forced        No change but the ``sf_x`` bit (0x104
+                                        and 0x114). The span is released only
+                                        when sf_x and the force are both low.
+force cleared, sf_x low                 0x144 and ``APS_TX`` 0x0163 from the
+                                        next edge, then after the WTR 0 and
+                                        0x0003 on NR received, or 0x104 and
+                                        0x0103 on SF or WTR received, as for a
+                                        signal fail that clears.
+both spans forced                       Both switched and both ports on their
+                                        protection variant, as when both spans
+                                        fail: 0x305, both ``APS_TX`` 0x01b3.
+APS received while forced               Ignored. Received APS is trusted again
+                                        from 65 to 128 cycles after the later
+                                        of the force and sf_x clearing.
+port x disabled while forced            The disabled port reports signal fail
+                                        (0x114), so the span stays switched
+                                        after the force clears. It is released
+                                        after the port is enabled, has aligned
+                                        and the WTR has run out.
+write of CONTROL byte 0 alone           The force bits are kept. A write that
+                                        strobes byte 1 with bits 9:8 zero
+                                        clears both forces.
+control reset alone (``rst_cfg_n``)     Force, ``enable_e`` and ``enable_w``
+                                        drop together at edge R+1. Both ports
+                                        are disabled and drain, and both
+                                        readers report signal fail, so the
+                                        forced span stays switched and the
+                                        other span switches at once (the core
+                                        sees ``HOLDOFF`` 0 during the reset).
+                                        After the reset CONTROL reads 0 and
+                                        ``PSM_STATUS`` 0x335. Each span is
+                                        released after its port is enabled and
+                                        aligned, by the WTR that ``WTR`` holds
+                                        then (256 ticks unless written).
+core reset alone (``rst_core_n``)       CONTROL keeps the force. Both spans are
+                                        in IDLE during the reset, and the
+                                        ports send nothing. At edge Q+2 the
+                                        forced span switches at once and sends
+                                        SF, whatever ``HOLDOFF`` holds. The
+                                        other span switches and reverts as
+                                        after every core reset. The forced
+                                        span stays switched after its port
+                                        aligns (0x104), until the force clears.
+======================================  ========================================
+
 Where requests meet
 -------------------
 
@@ -446,6 +543,8 @@ register access to a domain in reset  SLVERR, with read data zero.
 add or drop against a core reset      No transfer from the first edge that sees
                                       the reset. Skid contents are lost.
 add or drop against port disable      As in `Port enable and disable`_.
+forced switch against a signal fail,  As in `Forced switch`_.
+a disable or a reset
 wrap during a calendar A/B switch     Both take effect independently: the
                                       variant at the next paced cycle, the
                                       calendar at the next position 0.

@@ -6,10 +6,11 @@ spans of the node, whether that span is switched. A span is the link between
 one port of this node and the neighbouring node. The east span is received on
 rx_e and transmitted on tx_e, the west span on rx_w and tx_w. Each span has its
 own machine (``rpe_psm_span``), with its own hold-off timer, wait-to-restore
-(WTR) timer and receive guard. The two machines share no state. From the two
-switch states the PSM makes the map variant of each port and the enables of
-the two loopback gates, and it gives each span the APS word that the transmit
-unit sends in the section overhead of every calendar.
+(WTR) timer and receive guard, and its own force bit in CONTROL (release 1.1).
+The two machines share no state. From the two switch states the PSM makes the
+map variant of each port and the enables of the two loopback gates, and it
+gives each span the APS word that the transmit unit sends in the section
+overhead of every calendar.
 
 APS travels span by span. The APS word that a node sends on a span describes
 that span only, and the neighbour reads it from its own receive mirror. The
@@ -61,6 +62,7 @@ table in `Timing`_.
 signal                  dir  meaning
 ======================  ===  ================================================
 sf_e, sf_w              in   signal fail registers of the two readers
+force_e, force_w        in   ``CONTROL.force_e`` and ``force_w``
 aps_rx_e, aps_rx_w      in   receive mirrors, APS bytes 2 and 1 (15:0)
 aps_rx_valid_e, _w      in   the mirror holds an APS received since reset
 steer                   in   ``CONTROL.steer``
@@ -74,9 +76,11 @@ aps_tx_e, aps_tx_w      out  APS bytes 2 and 1 to send on each span (15:0)
 status[9:0]             out  ``PSM_STATUS`` bits 9:0
 ======================  ===  ================================================
 
-The APS word has the request in bits 7:4, the source node in bits 3:0 and the
-switched status in bit 8. A received code other than SF (0xb) or WTR (0x6) is
-taken as NR. The received source node and switched status are for software
+The CONTROL and timer settings are seen as the control registers hold them,
+and as their reset values while the control domain is in reset (``force_x``
+0, ``HOLDOFF`` 0, ``WTR`` 256). The APS word has the request in bits 7:4, the
+source node in bits 3:0 and the switched status in bit 8. A received code
+other than SF (0xb) or WTR (0x6) is taken as NR. The received source node and switched status are for software
 only, and the PSM never acts on them.
 
 States
@@ -87,10 +91,13 @@ state           switched  APS sent            ``PSM_STATUS`` (span x)
 ==============  ========  ==================  ===============================
 IDLE            no        NR, switched 0      sf_x 0
 HOLDOFF         no        NR, switched 0      sf_x 1, switched_x 0
-SIGNAL_FAIL     yes       SF, switched 1      sf_x 1, switched_x 1
+SIGNAL_FAIL     yes       SF, switched 1      wtr_x 0, switched_x 1
 WAIT            yes       WTR, switched 1     wtr_x 1, switched_x 1
 REMOTE          yes       NR, switched 1      wtr_x 0, switched_x 1
 ==============  ========  ==================  ===============================
+
+The ``sf_x`` bit of ``PSM_STATUS`` shows the reader's sf register in every
+state. A span in SIGNAL_FAIL by the force alone therefore shows ``sf_x`` 0.
 
 REMOTE is a span that is switched without a local signal fail. It is entered
 on a request from the neighbour, or when the WTR ends while the neighbour has
@@ -100,39 +107,90 @@ Rules
 -----
 
 Each span machine moves at every clk_core edge by the first row that applies.
-"sf" is the reader's signal fail register of that span. "NR received" and
-"request received" (SF or WTR) count only for a trusted APS, as defined below.
+"sf" is the reader's signal fail register of that span, "force" is
+``force_x``, and "fail" is sf or force. "NR received" and "request received"
+(SF or WTR) count only for a trusted APS, as defined below.
 
 ==============  =========================================  ==============
 state           condition                                  next state
 ==============  =========================================  ==============
+IDLE            force                                      SIGNAL_FAIL
 IDLE            sf, ``HOLDOFF`` = 0                        SIGNAL_FAIL
 IDLE            sf                                         HOLDOFF
 IDLE            request received                           REMOTE
+HOLDOFF         force                                      SIGNAL_FAIL
 HOLDOFF         sf, hold-off expires                       SIGNAL_FAIL
 HOLDOFF         sf                                         HOLDOFF
 HOLDOFF         no sf                                      IDLE
-SIGNAL_FAIL     no sf, ``WTR`` = 0, NR received            IDLE
-SIGNAL_FAIL     no sf, ``WTR`` = 0                         REMOTE
-SIGNAL_FAIL     no sf                                      WAIT
-WAIT            sf                                         SIGNAL_FAIL
+SIGNAL_FAIL     no fail, ``WTR`` = 0, NR received          IDLE
+SIGNAL_FAIL     no fail, ``WTR`` = 0                       REMOTE
+SIGNAL_FAIL     no fail                                    WAIT
+WAIT            fail                                       SIGNAL_FAIL
 WAIT            WTR expires, NR received                   IDLE
 WAIT            WTR expires                                REMOTE
-REMOTE          sf                                         SIGNAL_FAIL
+REMOTE          fail                                       SIGNAL_FAIL
 REMOTE          NR received                                IDLE
 ==============  =========================================  ==============
 
 A state with no row that applies stays. A received APS is trusted when
-``aps_rx_valid_x`` is set, sf is clear, and the receive guard has run out. The
-guard is loaded with two ticks at every edge that sees sf, and it counts the
-timer ticks after sf clears. So no received APS is acted on while the span's
-own receive direction has failed, nor in the first 65 cycles after it
-recovers, when the mirror may still hold a value from before the failure.
+``aps_rx_valid_x`` is set, fail is clear, and the receive guard has run out.
+The guard is loaded with two ticks at every edge that sees fail, and it
+counts the timer ticks after fail clears. So no received APS is acted on
+while the span's own receive direction has failed or the span is forced, nor
+in the first 65 cycles after that ends, when the mirror may still hold a
+value from before.
 
 A span that is already switched goes straight to SIGNAL_FAIL when sf returns,
 without a hold-off. The WTR keeps running when SF or WTR is received, and
 its end then leads to REMOTE, so the span stays switched for as long as the
 neighbour asks.
+
+Forced switch
+-------------
+
+``CONTROL.force_x`` lets software switch span x for maintenance, so that its
+fibre can be worked on without being pulled. The machine takes the force as a
+signal fail without the hold-off. In SIGNAL_FAIL the span sends SF with the
+switched bit set, so the neighbour switches to REMOTE, and both ends loop the
+span's traffic. When the force clears with sf low, the span leaves exactly as
+when sf falls: WAIT with WTR sent, then IDLE or REMOTE by the received APS
+when the WTR ends, or at once with ``WTR`` = 0. Where a force meets another
+request or state:
+
+================================  ================================================
+force meets                       outcome
+================================  ================================================
+IDLE, any ``HOLDOFF``             SIGNAL_FAIL at edge 1 (see `Timing`_).
+HOLDOFF                           SIGNAL_FAIL at edge 1. The hold-off count is
+                                  dropped.
+SIGNAL_FAIL on sf                 No change. The span stays until sf and the force
+                                  are both low.
+WAIT                              SIGNAL_FAIL at edge 1, SF sent. The WTR count is
+                                  reloaded, so a whole WTR runs after the release.
+REMOTE                            SIGNAL_FAIL at edge 1, SF sent instead of NR.
+force cleared while sf is set     No change, and no new hold-off. WAIT follows
+                                  when sf falls.
+sf falling while forced           No change.
+force cleared, sf low             WAIT at the next edge, or with ``WTR`` = 0
+                                  REMOTE, because the guard is running.
+both spans forced                 Both in SIGNAL_FAIL, both ports on P, as when
+                                  both spans fail.
+received APS while forced         Not trusted. The guard is reloaded while sf or
+                                  the force is set.
+port x disabled while forced      The disabled port's reader holds sf, so the
+                                  span stays in SIGNAL_FAIL after the force
+                                  clears, until the port is enabled and aligned.
+control reset alone               ``force_x`` and ``enable_x`` fall together in
+                                  the core domain's view, so the span stays
+                                  switched on the sf of the disabled port (see
+                                  `Reset`_).
+core reset alone                  IDLE during the reset, SIGNAL_FAIL at the first
+                                  edge after it, without a hold-off.
+``PSM_STATUS``                    ``sf_x`` shows sf alone, ``switched_x`` and
+                                  ``wtr_x`` the state, so a forced span with sf
+                                  low reads as REMOTE does. ``APS_TX`` and CONTROL
+                                  tell them apart.
+================================  ================================================
 
 Timing
 ------
@@ -165,17 +223,27 @@ then. If it is 0 before any of these edges, the span returns to IDLE at that
 edge and is not switched. The wrap then follows the SIGNAL_FAIL edge as it
 follows edge 1 above.
 
-**Wait-to-restore of N ticks** (N from 1 to 65535). If the sf register falls
-at edge r, the state becomes WAIT at edge r+1. The WTR ends at the N-th tick
-edge after edge r+1, which is 64(N-1)+1 to 64N cycles after edge r+1. The span
+**Forced switch.** For a force, edge 0 is the clk_cfg edge at which CONTROL
+takes the write that sets ``force_x``, which is the first clk_cfg edge after
+the one that takes the later of the write address and the write data. The
+hold-off zero table applies whatever ``HOLDOFF`` holds, because the
+force enters the machine where sf does and the path after the machine is the
+same. The first wrapped block therefore leaves at edge 6 or 7, within the 8
+cycles of the wrap latency. Fail falls at the edge at which CONTROL takes the
+write that clears the force, or at the edge at which the sf register falls if
+that is later.
+
+**Wait-to-restore of N ticks** (N from 1 to 65535). If fail falls at edge r,
+the state becomes WAIT at edge r+1. The WTR ends at the N-th tick edge after
+edge r+1, which is 64(N-1)+1 to 64N cycles after edge r+1. The span
 unswitches at the first edge that is at or after the end of the WTR and at
 which a trusted NR is seen. It stays in REMOTE, and sends NR with the switched
 bit set, while it waits. ``WTR`` = 0 moves the span from SIGNAL_FAIL to
 REMOTE at edge r+1, because the guard is still running.
 
-**Receive guard.** With the sf register falling at edge r, a received APS is
-first trusted in the cycle after the second tick edge after edge r, which is
-65 to 128 cycles after edge r.
+**Receive guard.** With fail falling at edge r, a received APS is first
+trusted in the cycle after the second tick edge after edge r, which is 65 to
+128 cycles after edge r.
 
 **Received APS.** The PSM registers its decode of the mirror, so a change of
 the mirror at edge m changes the state at edge m+2 at the earliest.
@@ -209,6 +277,26 @@ value of 256 ticks the WTR lasts 16,321 to 16,384 cycles from the WAIT entry. A
 testbench that wants an early normal state sets ``WTR`` before it enables the
 ports.
 
+A core reset keeps CONTROL, and with it any force. Both machines are in IDLE
+from edge R+1 to edge Q+1 of the reset. At edge Q+2 a forced span goes to
+SIGNAL_FAIL whatever ``HOLDOFF`` holds, and sends SF from the first calendar
+after it. It stays there after its reader aligns, until the force clears. The
+other span switches and reverts as above.
+
+A control reset alone clears CONTROL. The core domain sees the reset values
+from the clk_cfg edge R+1 of that reset, clk_core edge k here, so the force and
+both port enables fall together after edge k. The disabled readers set their
+sf registers at edge k+1, and both spans are in SIGNAL_FAIL from edge k+2 on
+(the other span without a hold-off, because ``HOLDOFF`` is seen as 0). A
+forced span whose sf was low spends the one cycle from edge k+1 to edge k+2 in
+WAIT, with WTR in its APS register. No port shows that cycle, because
+``tx_x_valid`` is low from edge k+1 and no register can be read while the
+control domain is in reset. After the reset both ports stay disabled and both
+spans switched (``PSM_STATUS`` 0x335) until software enables the ports. Each
+span then leaves through WAIT when its reader aligns, with the WTR that
+``WTR`` holds at that edge (the reset value of 256 ticks unless it has been
+written). The force is not restored.
+
 Decisions
 ---------
 
@@ -241,6 +329,22 @@ The following had to be decided while the rules were written.
   This is the timing assumption of the message model.
 - The 8-cycle wrap latency assumes at most one unpaced cycle in a row, which
   holds for every pacer ratio of at least 1/2, and so for 25/36.
+- A forced span sends SF, and no request code of its own, so that a
+  neighbour that knows only NR, WTR and SF switches on it.
+- The force skips the hold-off. The hold-off rides out a short signal fail,
+  and a switch ordered from software has nothing to ride out.
+- The force enters the machine where sf does, so the span leaves it through
+  WAIT and the WTR as after a signal fail. A force cleared while sf is set
+  therefore needs no rule of its own.
+- The receive guard treats the force as sf. The span is switched whatever it
+  receives, and after the release the exchange model's timing assumption
+  holds as after a restored direction.
+- ``PSM_STATUS`` keeps its release 1.0 layout. Its ``sf_x`` bits show the
+  readers alone, so software can tell a forced span from a failed one.
+- The force is a control register bit like ``enable_x``, so a control reset
+  clears both. The span stays switched on the disabled port's signal fail,
+  and one cycle in WAIT inside the reset is accepted because no port or
+  register shows it.
 
 Model checking
 --------------
@@ -258,20 +362,23 @@ enabled.
 =============  ===============================  ========  ===========  ======
 model          contents                         states    rules fired  time
 =============  ===============================  ========  ===========  ======
-aps_exchange   two nodes at one span            5,352     26,320       0.02 s
-psm_pipeline   one node, span e and port w      244,684   12,614,348   7 s
+aps_exchange   two nodes at one span            12,320    69,472       0.09 s
+psm_pipeline   one node, span e and port w      593,458   60,687,026   35 s
 =============  ===============================  ========  ===========  ======
 
-Times are wall-clock times of the verifier with four threads.
+Times are wall-clock times of the verifier with four threads. Release 1.0's
+models, without the force, had 5,352 and 244,684 states.
 
 **aps_exchange.** Each direction of the span fails and is restored at any
 time, a restore either clears the mirror (the reader hunts) or leaves it
-stale, and either node may take a core reset. Each delivery copies the
+stale, and either node may take a core reset. Either node's force is set or
+cleared at any time, and a core reset keeps it. Each delivery copies the
 sender's present APS into the receiver's mirror, after any delay, so values
 are lost and repeated as in the real mirror. Hold-off and WTR expire at any
 time, which covers every setting including zero. The guard expires only after
-a delivery since the restore, which is the timing assumption above. A rule
-"failures stop" ends all failures and restores for the liveness check. Fields
+a delivery since the restore or since the force cleared, which is the timing
+assumption above. A rule "failures stop" ends all failures, restores and
+force changes for the liveness check. Fields
 that mean nothing (a mirror before its first APS) are undefined. The checks:
 
 =====================================  ==============================================
@@ -287,20 +394,28 @@ switch oscillates                      a node changes its switch more than three
                                        times after the last failure or restore
 failed span switched at both ends      once settled, a failed direction has both ends
                                        switched (ownership)
+forced span switched at both ends      once settled, a forced span has both ends
+                                       switched (ownership)
+forced span never in hold-off          a forced span is in SIGNAL_FAIL after every
+                                       step
 span ends agree                        once settled, both ends are switched or both
                                        are not (ownership)
-no span stuck switched                 once settled with both directions up and no WTR
-                                       running, both ends are IDLE (deadlock)
-span returns to normal once failures   from every state after failures stop, both ends
-stop                                   can reach IDLE (liveness, deadlock)
+no span stuck switched                 once settled with both directions up, no
+                                       force and no WTR running, both ends are IDLE
+                                       (deadlock)
+span returns to normal once failures   from every state after failures stop with no
+stop                                   force set, both ends can reach IDLE (liveness,
+                                       deadlock)
 =====================================  ==============================================
 
 Settled means that no span is in HOLDOFF and that each direction that is up
-has delivered the sender's present APS since its restore, with the guard run
-out. Covers show that the corner cases are reached: both ends in WTR, SF
-received in WAIT, a hold-off while the far end is in SIGNAL_FAIL, a stale
-mirror after a restore, both directions failed, and REMOTE held by a
-neighbour in WAIT. The bound of three switch changes is the least that holds.
+and whose receiving node is not forced has delivered the sender's present
+APS since its restore, with the guard run out. Covers show that the corner
+cases are reached: both ends in WTR, SF received in WAIT, a hold-off while the
+far end is in SIGNAL_FAIL, a stale mirror after a restore, both directions
+failed, REMOTE held by a neighbour in WAIT, both ends forced, a forced span
+with its direction failed, a forced span with the far end in WAIT, and a
+forced span that the far end trusts in REMOTE. The bound of three switch changes is the least that holds.
 With two, the checker shows a node whose WTR ends on an NR that the neighbour
 sent before its own failure, which then switches on the late SF and
 unswitches on the NR after it.
@@ -309,14 +424,17 @@ Left out of the exchange model: timer values (timers expire at any time),
 the second span of each node (it shares no state with the first), rings of
 more than two nodes, ``steer`` (it changes only the variant), and corrupted
 overhead bytes (a corrupted request reads as NR, and BIP-8 signal fail is the
-receive unit's concern).
+receive unit's concern). A control reset is not a rule of its own. It is the
+force clearing, followed by both directions failing as the port is disabled,
+and the model reaches that order through its separate rules.
 
 **psm_pipeline.** One rule firing is one clk_core edge. Each cycle the model
-chooses the next sf value, the trusted received request (unknown, NR, WTR or
+chooses the next sf value, the next force value, the trusted received request (unknown, NR, WTR or
 SF), whether the running timer has its last tick, ``steer``, and the pace bit
 of the next cycle, with no two unpaced cycles in a row. The hold-off is zero
-or not, chosen at the start, and a core reset can come at any edge. The
-registers follow the wrap latency table: sf register, PSM state, variant
+or not, chosen at the start, and a core reset can come at any edge and keeps
+the force. The registers follow the wrap latency table: sf and force
+registers, PSM state, variant
 register, hold count and loopback gate enable register, map address
 register, map RAM output, registered map entry, the loopback mirror (loaded
 only at a gated edge), splice output and transmit register, with the calendar
@@ -326,9 +444,13 @@ steered words select loopback. The checks:
 =====================================  ==============================================
 check                                  meaning
 =====================================  ==============================================
-first wrapped block later than 8       with hold-off zero and sf held, the first
-cycles, no wrapped block within 8      looped block reaches the transmit register by
-cycles                                 edge 8 (covers show edges 6 and 7 both occur)
+first wrapped block later than 8       with hold-off zero and sf held, or with any
+cycles, no wrapped block within 8      hold-off and the force held, the first looped
+cycles                                 block reaches the transmit register by edge 8
+                                       (covers show edges 6 and 7 both occur, for
+                                       the force with a hold-off too)
+forced span not switched at the next   every edge that sees the force moves the span
+edge                                   to SIGNAL_FAIL
 looped block from a mirror not         the splice selects a loopback lane only when
 loaded with its map entry              the mirror was clocked at the same edge as
                                        its map entry (gate open, no stale block)
@@ -392,6 +514,16 @@ a hold of two cycles is the least that passes, so the planned three leave one
 cycle, and that the first wrapped block leaves at edge 6 or 7, so one added
 stage still fits in 8 cycles.
 
+The forced switch of release 1.1 was checked with the rules as written above,
+and neither model found a counterexample, so no rule changed and no scenario
+comes from a trace. Three things had to be decided to model it. The guard
+after a force must outlast one delivery, as after a restore. The first
+calendar that starts after the clear reaches the mirror at most about 48
+cycles later (14.4 and 33), inside the guard's 65. A forced node's own
+receive direction is left out of "settled", because its guard runs for as
+long as the force. A core reset keeps the force, since CONTROL is in the
+other domain.
+
 Checks seen to fail
 -------------------
 
@@ -422,6 +554,16 @@ psm_pipeline   hold-off zero spends a cycle in HOLDOFF and     ``Assertion faile
 psm_pipeline   hold-off zero spends a cycle in HOLDOFF         ``cover "first wrapped block leaves at edge 6"
                                                                not hit``
 psm_pipeline   the calendar position advances in every cycle   ``Assertion failed: ... transmit out of order``
+aps_exchange   the force waits for the hold-off as sf does     ``invariant "forced span never in hold-off" failed``
+aps_exchange   the guard ignores the force                     ``Assertion failed: ... unexpected request``
+aps_exchange   a forced span sends NR                          ``invariant "forced span switched at both ends"
+                                                               failed``
+aps_exchange   a cleared force unswitches at once              ``Assertion failed: ... unswitched on a stale
+                                                               mirror``
+psm_pipeline   the force waits for the hold-off as sf does     ``Assertion failed: ... forced span not switched at
+                                                               the next edge``
+psm_pipeline   as above, with that assertion removed           ``Assertion failed: ... no wrapped block within 8
+                                                               cycles``
 =============  ==============================================  ====================================================
 
 Testbench scenarios
@@ -446,7 +588,8 @@ SF          1          0x01b3      0x01b5      0x01b7
 ``PSM_STATUS`` values are bits 9:0. A transmitted APS is checked in every
 calendar from the second calendar start after the state change. Wrap latency
 is measured from the first edge at which ``PORT_STATUS.sf`` of the failed port
-is set, and must be 8 cycles or less.
+is set, or for a force from the clk_cfg edge at which CONTROL takes the
+write, and must be 8 cycles or less.
 
 ==================  ==========  ===============================================  ==================================================
 scenario            run         stimulus                                         expected
@@ -489,3 +632,54 @@ both_spans          wrap_east   assert both los pins, release ``rx_e_los``      
 steer_east          steer       ``CONTROL.steer`` = 1, ``rx_e_los``, clear and   0x118 with the steered calendar on tx_w, 0x114 at
                                 set ``steer`` while switched                     once when cleared, no cycle without looping
 ==================  ==========  ===============================================  ==================================================
+
+The forced switch scenarios run in ``test=forced_switch``. CONTROL is written
+with ``axi_wstrb`` 0x3 unless a scenario gives the strobes, so 0x033 is both
+ports enabled at node 3, 0x133 adds ``force_e`` and 0x333 both forces.
+
+====================  ==============================================  ====================================================
+scenario              stimulus                                        expected
+====================  ==============================================  ====================================================
+force_east            ``HOLDOFF`` = 4, CONTROL 0x133, rx_e oh 0x0005  0x104 and tx_e oh 0x01b3 from the first edge after
+                                                                      CONTROL takes the write, looped blocks on tx_w
+                                                                      within 8 cycles of that edge, tx_e unchanged,
+                                                                      CONTROL reads 0x133
+force_east_release    after force_east, rx_e oh 0x0105, then CONTROL  0x144 and tx_e oh 0x0163 from the edge after the
+                      0x033                                           write, then 0 and 0x0003 at 65 to 129 cycles after
+                                                                      the WAIT entry, no looped block later than 4 cycles
+                                                                      after that
+force_in_holdoff      ``HOLDOFF`` = 4, ``rx_e_los``, 20 cycles later  0x010, then 0x114 and tx_e oh 0x01b3 from the first
+                      CONTROL 0x133                                   edge after the write, wrap latency 8 or less from
+                                                                      the write's edge
+force_in_wait         ``rx_e_los`` until switched, release, CONTROL   0x144, then 0x104 and tx_e oh 0x01b3 from the edge
+                      0x133 during WAIT, CONTROL 0x033 300 cycles     after the first write, then 0x144 again for a whole
+                      later                                           WTR (at least 65 cycles), then 0
+force_in_remote       rx_e oh 0x01b5, CONTROL 0x133, rx_e oh 0x0105,  0x104 with tx_e oh 0x0103, then 0x01b3 with 0x104
+                      CONTROL 0x033                                   unchanged, then 0x144 and 0x0163 after the clear,
+                                                                      then 0 on the NR
+force_clear_sf        ``HOLDOFF`` = 4, CONTROL 0x133, ``rx_e_los``,   0x104, 0x114 while los is held, tx_e oh 0x01b3
+                      CONTROL 0x033, release ``rx_e_los``             throughout, no HOLDOFF state, then 0x144 from the
+                                                                      edge after sf falls, then 0
+sf_clear_forced       ``rx_e_los``, CONTROL 0x133, release            0x114, then 0x104 with tx_e oh 0x01b3 until the
+                      ``rx_e_los``, 300 cycles later CONTROL 0x033    force clears, then 0x144 and 0x0163, then 0
+force_both            CONTROL 0x333, then 0x033                       0x305, both tx oh 0x01b3, both ports loop, idle
+                                                                      where a looped entry meets a loopback entry, then
+                                                                      both spans revert as in force_east_release
+force_guard           ``WTR`` = 0, rx_e oh 0x0005, CONTROL 0x133,     0x104 with tx_e oh 0x0103 for at least 65 cycles
+                      then CONTROL 0x033                              after the clear, then 0 and 0x0003 by 129 cycles
+force_disabled        CONTROL 0x133, CONTROL 0x132, CONTROL 0x032,    0x104, then 0x114 while port e is disabled and after
+                      300 cycles later CONTROL 0x033                  the force clears, then 0x144 after port e has
+                                                                      aligned, then 0
+force_strobes         CONTROL data 0x100 with wstrb 0x2, data 0x037   CONTROL reads 0x133 and 0x104, then 0x137 and 0x108
+                      with wstrb 0x1, data 0x033 with wstrb 0xf       (steered, force kept), then 0x033 and 0x144 (force
+                                                                      cleared by the full write)
+force_cfg_reset       CONTROL 0x133, ``rst_cfg_n`` low for 20         no AXI transfer from edge R+2, CONTROL reads 0 and
+                      clk_cfg cycles in mid-traffic, then ``WTR`` =   ``PSM_STATUS`` 0x335 after the reset, tx_e and tx_w
+                      2 and CONTROL 0x033, an access in the first     valid low until enabled, both spans in WAIT after
+                      clk_cfg cycle after the reset ends              alignment, then 0
+force_core_reset      ``HOLDOFF`` = 4, CONTROL 0x133, ``rst_core_n``  0x134 from edge Q+2 while both readers hunt and span
+                      low for 20 cycles in mid-traffic                w's hold-off runs (span e switched without a
+                                                                      hold-off), tx_e oh 0x01b3 from the first calendar,
+                                                                      0x104 once both have aligned and span w has reverted
+                                                                      as after every core reset, held until CONTROL 0x033
+====================  ==============================================  ====================================================

@@ -355,3 +355,235 @@ def two_node_wrap_delivery(node_a, node_b, add_a, add_b):
     _, dropped_b = node_b.calendar_out(received_b, {})
     _, dropped_a = node_a.calendar_out(received_a, {})
     return dropped_a, dropped_b
+
+
+# control registers
+
+CONTROL_ENABLE_E = 1 << 0
+CONTROL_ENABLE_W = 1 << 1
+CONTROL_STEER = 1 << 2
+CONTROL_CALENDAR_B = 1 << 3
+CONTROL_FORCE_E = 1 << 8
+CONTROL_FORCE_W = 1 << 9
+CONTROL_MASK = 0x3FF
+
+# values that the core domain sees while the control domain is in reset
+SETTINGS_RESET = {"control": 0, "holdoff": 0, "wtr": 256}
+
+
+def control_write(value, data, strobe):
+    """CONTROL after a write: bits 7:0 take byte strobe 0, bits 9:8 byte strobe 1."""
+    if strobe & 0x1:
+        value = (value & ~0xFF) | (data & 0xFF)
+    if strobe & 0x2:
+        value = (value & ~0x300) | (data & 0x300)
+    return value & CONTROL_MASK
+
+
+def control_fields(value):
+    return {
+        "enable_e": value & 1,
+        "enable_w": (value >> 1) & 1,
+        "steer": (value >> 2) & 1,
+        "calendar_b": (value >> 3) & 1,
+        "node_id": (value >> 4) & 0xF,
+        "force_e": (value >> 8) & 1,
+        "force_w": (value >> 9) & 1,
+    }
+
+
+def core_settings(settings, control_in_reset):
+    """CONTROL, HOLDOFF and WTR as the core domain sees them."""
+    return dict(SETTINGS_RESET) if control_in_reset else dict(settings)
+
+
+# protection state machine
+
+IDLE = "IDLE"
+HOLDOFF = "HOLDOFF"
+SIGNAL_FAIL = "SIGNAL_FAIL"
+WAIT = "WAIT"
+REMOTE = "REMOTE"
+SWITCHED_STATES = (SIGNAL_FAIL, WAIT, REMOTE)
+
+TICK_CYCLES = 64
+GUARD_TICKS = 2
+
+
+def aps_word(request, node, switched):
+    return (switched << 8) | ((request & 0xF) << 4) | (node & 0xF)
+
+
+class SpanMachine:
+    """One span's machine, edge by edge, with its registers as the rules give them.
+
+    The fail input is sf or force. A force skips the hold-off from IDLE and
+    ends it from HOLDOFF.
+    """
+
+    def __init__(self):
+        self.holdoff_zero = True
+        self.wtr_zero = False
+        self.holdoff_count = 0
+        self.holdoff_last = False
+        self.wtr_count = 0
+        self.wtr_last = False
+        self.reset()
+
+    def reset(self):
+        self.state = IDLE
+        self.guard = GUARD_TICKS
+        self.received_nr = False
+        self.received_request = False
+        self.aps = 0
+
+    def switched(self):
+        return self.state in SWITCHED_STATES
+
+    def waiting(self):
+        return self.state == WAIT
+
+    def edge(self, sf, force, aps_received, aps_valid, node_id, holdoff, wtr, tick, reset=False):
+        """Advance one clk_core edge on the inputs of the cycle before it.
+
+        The timer counts and setting flags have no reset and keep loading
+        through a core reset.
+        """
+        fail = sf or force
+        trusted_nr = self.received_nr and self.guard == 0
+        trusted_request = self.received_request and self.guard == 0
+        holdoff_expire = tick and self.holdoff_last
+        wtr_expire = tick and self.wtr_last
+        restore = IDLE if trusted_nr else REMOTE
+
+        if fail:
+            if self.state == IDLE:
+                state_next = SIGNAL_FAIL if (force or self.holdoff_zero) else HOLDOFF
+            elif self.state == HOLDOFF:
+                state_next = SIGNAL_FAIL if (force or holdoff_expire) else HOLDOFF
+            else:
+                state_next = SIGNAL_FAIL
+        elif self.state == SIGNAL_FAIL:
+            state_next = restore if self.wtr_zero else WAIT
+        elif self.state == WAIT:
+            state_next = restore if wtr_expire else WAIT
+        elif self.state == REMOTE:
+            state_next = IDLE if trusted_nr else REMOTE
+        else:
+            state_next = REMOTE if trusted_request else IDLE
+
+        # timers load outside their state and count ticks inside it
+        if self.state != HOLDOFF:
+            holdoff_next = holdoff
+        else:
+            holdoff_next = self.holdoff_count - (1 if tick else 0)
+        if self.state != WAIT:
+            wtr_next = wtr
+        else:
+            wtr_next = self.wtr_count - (1 if tick else 0)
+        self.holdoff_count = holdoff_next
+        self.holdoff_last = holdoff_next <= 1
+        self.wtr_count = wtr_next
+        self.wtr_last = wtr_next <= 1
+        self.holdoff_zero = holdoff == 0
+        self.wtr_zero = wtr == 0
+
+        if fail:
+            self.guard = GUARD_TICKS
+        elif tick and self.guard:
+            self.guard -= 1
+        request = received_request((aps_received >> 4) & 0xF)
+        self.received_nr = bool(aps_valid) and request == APS_NR
+        self.received_request = bool(aps_valid) and request != APS_NR
+
+        switched_next = 1 if state_next in SWITCHED_STATES else 0
+        sent = {SIGNAL_FAIL: APS_SF, WAIT: APS_WTR}.get(state_next, APS_NR)
+        self.aps = aps_word(sent, node_id, switched_next)
+        self.state = state_next
+        if reset:
+            self.reset()
+        return self.state
+
+
+class Psm:
+    """Both span machines and the variant registers of the two ports."""
+
+    def __init__(self):
+        self.span = {"e": SpanMachine(), "w": SpanMachine()}
+        self.variant = {"e": VARIANT_NORMAL, "w": VARIANT_NORMAL}
+
+    def edge(self, sf, settings, aps_rx, aps_valid, tick, reset=False):
+        """sf, aps_rx and aps_valid are per port; settings are the core's view."""
+        fields = control_fields(settings["control"])
+        for port in PORTS:
+            self.span[port].edge(
+                sf[port], fields["force_" + port], aps_rx[port], aps_valid[port],
+                fields["node_id"], settings["holdoff"], settings["wtr"], tick, reset)
+        protection = VARIANT_STEERED if fields["steer"] else VARIANT_WRAPPED
+        # a switched span moves the port on the far side of the node
+        for port in PORTS:
+            far_span = self.span[other(port)]
+            self.variant[port] = protection if far_span.switched() else VARIANT_NORMAL
+
+    def status(self, sf):
+        """PSM_STATUS bits 9:0; sf is the readers' sf registers in the same cycle."""
+        east, west = self.span["e"], self.span["w"]
+        value = self.variant["e"] | (self.variant["w"] << 2)
+        value |= (sf["e"] << 4) | (sf["w"] << 5)
+        value |= (east.waiting() << 6) | (west.waiting() << 7)
+        value |= (east.switched() << 8) | (west.switched() << 9)
+        return value
+
+
+class ProtectionNode:
+    """The PSM with the readers' sf registers and the control domain in front.
+
+    Each port's reader sets its sf register one edge after a failure or
+    after its port's enable is seen low, and sets it in a core reset. The
+    los input stands for every cause in the reader, hunting included, so a
+    test holds it high until the reader would have aligned.
+    """
+
+    def __init__(self, settings=None, tick_phase=0):
+        self.settings = dict(SETTINGS_RESET)
+        if settings:
+            self.settings.update(settings)
+        self.control_in_reset = False
+        self.core_in_reset = False
+        self.psm = Psm()
+        self.sf = {"e": 1, "w": 1}
+        self.cycle = 0
+        self.tick_phase = tick_phase
+
+    def tick(self):
+        return (self.cycle % TICK_CYCLES) == self.tick_phase
+
+    def control_reset(self, asserted):
+        """The control domain's reset, which clears CONTROL, HOLDOFF and WTR."""
+        self.control_in_reset = asserted
+        if asserted:
+            self.settings = dict(SETTINGS_RESET)
+
+    def core_view(self):
+        return core_settings(self.settings, self.control_in_reset)
+
+    def edge(self, los, aps_rx, aps_valid):
+        """One clk_core edge; los, aps_rx and aps_valid per port, for the cycle before it."""
+        view = self.core_view()
+        fields = control_fields(view["control"])
+        tick = self.tick()
+        self.psm.edge(self.sf, view, aps_rx, aps_valid, tick, self.core_in_reset)
+        if self.core_in_reset:
+            self.sf = {"e": 1, "w": 1}
+        else:
+            self.sf = {port: 1 if (los[port] or not fields["enable_" + port]) else 0 for port in PORTS}
+        self.cycle += 1
+
+    def status(self):
+        return self.psm.status(self.sf)
+
+    def aps_tx(self, port):
+        return self.psm.span[port].aps
+
+    def state(self, port):
+        return self.psm.span[port].state

@@ -222,6 +222,341 @@ def test_case_files_current():
             assert handle.read().splitlines() == lines, name
 
 
+# protection state machine
+
+EAST_NR = 0x0005
+EAST_NR_SWITCHED = 0x0105
+EAST_WTR = 0x0165
+EAST_SF = 0x01B5
+NODE_NR = 0x0003
+NODE_NR_SWITCHED = 0x0103
+NODE_WTR = 0x0163
+NODE_SF = 0x01B3
+
+ENABLED = 0x033
+FORCE_E = ENABLED | ref.CONTROL_FORCE_E
+FORCE_BOTH = FORCE_E | ref.CONTROL_FORCE_W
+TICK_PHASES = (0, 31, 63)
+
+
+class Protection:
+    """Node 3 with both ports enabled, neighbours 5 and 7 sending NR."""
+
+    def __init__(self, tick_phase=0, **settings):
+        values = {"control": ENABLED, "holdoff": 0, "wtr": 2}
+        values.update(settings)
+        self.node = ref.ProtectionNode(values, tick_phase)
+        self.los = {"e": 0, "w": 0}
+        self.aps = {"e": EAST_NR, "w": 0x0007}
+        self.valid = {"e": 1, "w": 1}
+        self.trace = []
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.node.edge(self.los, self.aps, self.valid)
+            self.trace.append(self.now())
+
+    def now(self):
+        node = self.node
+        return (node.state("e"), node.state("w"), node.status(), node.aps_tx("e"), node.aps_tx("w"))
+
+    def mark(self):
+        return len(self.trace)
+
+    def since(self, mark):
+        return self.trace[mark:]
+
+    def write_control(self, data, strobe=0x3):
+        self.node.settings["control"] = ref.control_write(self.node.settings["control"], data, strobe)
+
+    def settle(self):
+        # the readers hold sf from reset, so both spans switch and revert first
+        self.run(400)
+        assert self.now() == (ref.IDLE, ref.IDLE, 0, NODE_NR, 0x0003), self.now()
+
+
+def first_index(trace, condition):
+    for index, entry in enumerate(trace):
+        if condition(entry):
+            return index
+    return None
+
+
+def test_control_strobes_and_core_view():
+    value = ref.control_write(ENABLED, 0x100, 0x2)
+    assert value == 0x133
+    value = ref.control_write(value, 0x037, 0x1)
+    assert value == 0x137
+    assert ref.control_fields(value)["force_e"] == 1 and ref.control_fields(value)["steer"] == 1
+    assert ref.control_write(value, 0x033, 0xF) == 0x033
+    assert ref.control_write(0x3FF, 0xFFFFFFFF, 0xC) == 0x3FF
+    settings = {"control": 0x333, "holdoff": 4, "wtr": 2}
+    assert ref.core_settings(settings, True) == {"control": 0, "holdoff": 0, "wtr": 256}
+    assert ref.core_settings(settings, False) == settings
+
+
+def test_release_1_0_rules_unforced():
+    for phase in TICK_PHASES:
+        bench = Protection(phase)
+        bench.settle()
+
+        # loss of signal with hold-off zero, then restore through the wtr
+        bench.los["e"] = 1
+        bench.run(2)
+        assert bench.now()[2:4] == (0x114, NODE_SF)
+        bench.aps["e"] = EAST_NR_SWITCHED
+        bench.run(200)
+        bench.los["e"] = 0
+        bench.run(2)
+        assert bench.now()[2:4] == (0x144, NODE_WTR)
+        mark = bench.mark()
+        bench.run(200)
+        revert = first_index(bench.since(mark), lambda entry: entry[2] == 0)
+        assert 64 <= revert <= 128, revert
+        assert bench.now()[3] == NODE_NR
+
+        # a received WTR in IDLE switches the span (X1)
+        bench.aps["e"] = EAST_WTR
+        bench.run(2)
+        assert bench.now()[2:4] == (0x104, NODE_NR_SWITCHED)
+        bench.aps["e"] = EAST_NR
+        bench.run(2)
+        assert bench.now()[2] == 0
+
+
+def test_release_1_0_holdoff():
+    for phase in TICK_PHASES:
+        bench = Protection(phase, holdoff=4)
+        bench.settle()
+        bench.los["e"] = 1
+        bench.run(100)
+        assert bench.now()[2] == 0x010
+        bench.los["e"] = 0
+        bench.run(2)
+        assert bench.now()[2] == 0
+        assert all(entry[0] != ref.SIGNAL_FAIL for entry in bench.trace[-102:])
+        bench.los["e"] = 1
+        bench.run(1)
+        edge_1 = bench.mark()
+        bench.run(300)
+        switch = first_index(bench.since(edge_1), lambda entry: entry[0] == ref.SIGNAL_FAIL)
+        assert 193 <= switch <= 256, switch
+
+
+def test_force_switches_without_holdoff():
+    for phase in TICK_PHASES:
+        bench = Protection(phase, holdoff=4)
+        bench.settle()
+        bench.write_control(FORCE_E)
+        bench.run(1)
+        assert bench.now() == (ref.SIGNAL_FAIL, ref.IDLE, 0x104, NODE_SF, 0x0003)
+        assert bench.node.psm.variant == {"e": ref.VARIANT_NORMAL, "w": ref.VARIANT_WRAPPED}
+
+
+def test_force_release_through_wtr():
+    for phase in TICK_PHASES:
+        bench = Protection(phase)
+        bench.settle()
+        bench.write_control(FORCE_E)
+        bench.run(1)
+        bench.aps["e"] = EAST_NR_SWITCHED
+        bench.run(300)
+        assert bench.now()[2:4] == (0x104, NODE_SF)
+        bench.write_control(ENABLED)
+        bench.run(1)
+        assert bench.now()[2:4] == (0x144, NODE_WTR)
+        mark = bench.mark()
+        bench.run(200)
+        revert = first_index(bench.since(mark), lambda entry: entry[2] == 0)
+        assert 64 <= revert <= 128, revert
+        assert bench.now()[2:4] == (0, NODE_NR)
+
+
+def test_force_during_holdoff():
+    bench = Protection(holdoff=4)
+    bench.settle()
+    bench.los["e"] = 1
+    bench.run(20)
+    assert bench.now()[0] == ref.HOLDOFF and bench.now()[2] == 0x010
+    bench.write_control(FORCE_E)
+    bench.run(1)
+    assert bench.now()[0] == ref.SIGNAL_FAIL and bench.now()[2:4] == (0x114, NODE_SF)
+
+
+def test_force_during_wait_restarts_wtr():
+    for phase in TICK_PHASES:
+        bench = Protection(phase)
+        bench.settle()
+        bench.los["e"] = 1
+        bench.run(10)
+        bench.los["e"] = 0
+        bench.run(40)
+        assert bench.now()[2] == 0x144
+        bench.write_control(FORCE_E)
+        bench.run(1)
+        assert bench.now()[2:4] == (0x104, NODE_SF)
+        bench.run(300)
+        bench.write_control(ENABLED)
+        mark = bench.mark()
+        bench.run(200)
+        waiting = [entry[0] == ref.WAIT for entry in bench.since(mark)]
+        assert waiting[0] and waiting.index(False) >= 64, waiting.index(False)
+
+
+def test_force_during_remote():
+    bench = Protection()
+    bench.settle()
+    bench.aps["e"] = EAST_SF
+    bench.run(2)
+    assert bench.now()[0] == ref.REMOTE and bench.now()[2:4] == (0x104, NODE_NR_SWITCHED)
+    bench.write_control(FORCE_E)
+    bench.run(1)
+    assert bench.now()[0] == ref.SIGNAL_FAIL and bench.now()[2:4] == (0x104, NODE_SF)
+    bench.aps["e"] = EAST_NR_SWITCHED
+    bench.run(100)
+    bench.write_control(ENABLED)
+    bench.run(1)
+    assert bench.now()[2:4] == (0x144, NODE_WTR)
+    bench.run(200)
+    assert bench.now()[2:4] == (0, NODE_NR)
+
+
+def test_force_cleared_while_sf_set():
+    bench = Protection(holdoff=4)
+    bench.settle()
+    bench.write_control(FORCE_E)
+    bench.run(5)
+    bench.los["e"] = 1
+    bench.run(5)
+    assert bench.now()[2] == 0x114
+    bench.write_control(ENABLED)
+    mark = bench.mark()
+    bench.run(400)
+    assert all(entry[0] == ref.SIGNAL_FAIL and entry[3] == NODE_SF for entry in bench.since(mark))
+    bench.los["e"] = 0
+    bench.run(2)
+    assert bench.now()[0] == ref.WAIT
+
+
+def test_sf_falling_while_forced():
+    bench = Protection()
+    bench.settle()
+    bench.los["e"] = 1
+    bench.run(5)
+    bench.write_control(FORCE_E)
+    bench.run(5)
+    bench.los["e"] = 0
+    mark = bench.mark()
+    bench.run(300)
+    assert all(entry[0] == ref.SIGNAL_FAIL for entry in bench.since(mark))
+    assert bench.now()[2:4] == (0x104, NODE_SF)
+    bench.write_control(ENABLED)
+    bench.run(1)
+    assert bench.now()[2:4] == (0x144, NODE_WTR)
+
+
+def test_both_spans_forced():
+    bench = Protection()
+    bench.settle()
+    bench.write_control(FORCE_BOTH)
+    bench.run(1)
+    assert bench.now() == (ref.SIGNAL_FAIL, ref.SIGNAL_FAIL, 0x305, NODE_SF, 0x01B3)
+    bench.write_control(FORCE_BOTH | ref.CONTROL_STEER)
+    bench.run(1)
+    assert bench.now()[2] == 0x30A
+
+
+def test_guard_while_forced():
+    for phase in TICK_PHASES:
+        bench = Protection(phase, wtr=0)
+        bench.settle()
+        bench.write_control(FORCE_E)
+        bench.run(50)
+        bench.aps["e"] = EAST_SF
+        bench.run(200)
+        assert bench.now()[0] == ref.SIGNAL_FAIL
+        bench.aps["e"] = EAST_NR
+        bench.run(5)
+        bench.write_control(ENABLED)
+        mark = bench.mark()
+        bench.run(200)
+        after = bench.since(mark)
+        assert after[0][0] == ref.REMOTE and after[0][3] == NODE_NR_SWITCHED
+        # index 0 is the edge after the write, trusted from 65 to 128 cycles after it
+        revert = first_index(after, lambda entry: entry[0] == ref.IDLE)
+        assert 65 <= revert <= 128, revert
+
+
+def test_port_disabled_while_forced():
+    bench = Protection()
+    bench.settle()
+    bench.write_control(FORCE_E)
+    bench.run(5)
+    bench.write_control(FORCE_E & ~ref.CONTROL_ENABLE_E)
+    bench.run(2)
+    assert bench.now()[2] == 0x114
+    bench.write_control(ENABLED & ~ref.CONTROL_ENABLE_E)
+    mark = bench.mark()
+    bench.run(300)
+    assert all(entry[0] == ref.SIGNAL_FAIL for entry in bench.since(mark))
+    bench.los["e"] = 1
+    bench.write_control(ENABLED)
+    bench.run(60)
+    assert bench.now()[0] == ref.SIGNAL_FAIL
+    bench.los["e"] = 0
+    bench.run(2)
+    assert bench.now()[2] == 0x144
+    bench.run(200)
+    assert bench.now()[2] == 0
+
+
+def test_control_reset_while_forced():
+    bench = Protection()
+    bench.settle()
+    bench.write_control(FORCE_E)
+    bench.run(100)
+    bench.node.control_reset(True)
+    bench.run(3)
+    states = [(entry[0], entry[1]) for entry in bench.trace[-3:]]
+    # the force's reset value reaches the machine one edge before the
+    # disabled reader's sf does, so span e spends one cycle in WAIT
+    assert states == [(ref.WAIT, ref.IDLE), (ref.SIGNAL_FAIL, ref.SIGNAL_FAIL), (ref.SIGNAL_FAIL, ref.SIGNAL_FAIL)]
+    bench.run(20)
+    bench.node.control_reset(False)
+    bench.run(500)
+    assert bench.now()[2] == 0x335
+    assert bench.node.settings == ref.SETTINGS_RESET
+    bench.node.settings["wtr"] = 2
+    bench.write_control(ENABLED)
+    bench.los = {"e": 1, "w": 1}
+    bench.run(60)
+    bench.los = {"e": 0, "w": 0}
+    bench.run(2)
+    assert bench.now()[:3] == (ref.WAIT, ref.WAIT, 0x3C5)
+    bench.run(200)
+    assert bench.now()[2] == 0
+
+
+def test_core_reset_while_forced():
+    bench = Protection(holdoff=4)
+    bench.settle()
+    bench.write_control(FORCE_E)
+    bench.run(50)
+    bench.node.core_in_reset = True
+    bench.run(20)
+    assert bench.now() == (ref.IDLE, ref.IDLE, 0x030, 0, 0)
+    bench.node.core_in_reset = False
+    bench.los = {"e": 1, "w": 1}
+    bench.run(1)
+    assert bench.now()[:4] == (ref.SIGNAL_FAIL, ref.HOLDOFF, 0x134, NODE_SF)
+    bench.run(100)
+    bench.los = {"e": 0, "w": 0}
+    bench.run(2)
+    assert bench.now()[:3] == (ref.SIGNAL_FAIL, ref.IDLE, 0x104)
+    bench.run(300)
+    assert bench.now()[:3] == (ref.SIGNAL_FAIL, ref.IDLE, 0x104)
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]

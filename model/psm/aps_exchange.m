@@ -1,6 +1,7 @@
 -- Node 0 meets the span with its east port and node 1 with its west port.
 -- link[n] is the direction that node n receives, so link[n].failed is the
--- signal fail of node n on this span.
+-- signal fail of node n on this span. psm[n].forced is node n's force bit
+-- for the span.
 
 const
   CHANGE_LIMIT: 3;
@@ -17,6 +18,7 @@ type
 var
   psm: array [node_t] of record
     state: state_t;
+    forced: boolean;
     guard: boolean;
     changes: 0..CHANGE_LIMIT;
   end;
@@ -52,11 +54,16 @@ begin
   return m;
 end;
 
--- received aps counts only with the direction up, the guard over and a
--- message received since the last hunt
+function fail(n: node_t): boolean;
+begin
+  return link[n].failed | psm[n].forced;
+end;
+
+-- received aps counts only with no fail, the guard over and a message
+-- received since the last hunt
 function trusted(n: node_t): boolean;
 begin
-  return !link[n].failed & !psm[n].guard & !isundefined(link[n].mirror.request);
+  return !fail(n) & !psm[n].guard & !isundefined(link[n].mirror.request);
 end;
 
 function received(n: node_t): request_t;
@@ -78,6 +85,9 @@ function next_state(n: node_t): state_t;
 var s: state_t;
 begin
   s := psm[n].state;
+  if psm[n].forced then
+    return SIGNAL_FAIL;
+  endif;
   if link[n].failed then
     if s = IDLE | s = HOLDOFF then
       return HOLDOFF;
@@ -145,7 +155,8 @@ begin
     if psm[n].state = HOLDOFF then
       return false;
     endif;
-    if !link[n].failed then
+    -- a forced node's guard runs for as long as the force
+    if !fail(n) then
       if psm[n].guard | !link[n].fresh | isundefined(link[n].mirror.request) then
         return false;
       endif;
@@ -161,6 +172,7 @@ startstate "reset"
 begin
   for n: node_t do
     psm[n].state := IDLE;
+    psm[n].forced := false;
     psm[n].guard := false;
     psm[n].changes := 0;
     link[n].failed := false;
@@ -201,7 +213,26 @@ ruleset n: node_t do
     end;
   end;
 
-  -- a core reset clears the psm and the mirror, and the reader hunts again
+  -- the force is set and cleared from software at any time
+  rule "force set" !quiet & !psm[n].forced ==>
+  begin
+    psm[n].forced := true;
+    psm[n].guard := true;
+    new_epoch();
+    react(n);
+  end;
+
+  -- the guard outlasts one delivery after the clear, as after a restore
+  rule "force cleared" !quiet & psm[n].forced ==>
+  begin
+    psm[n].forced := false;
+    link[n].fresh := false;
+    new_epoch();
+    react(n);
+  end;
+
+  -- a core reset clears the psm and the mirror, and the reader hunts again;
+  -- the force is a control register and stays
   rule "core reset" !quiet ==>
   begin
     psm[n].state := IDLE;
@@ -225,7 +256,7 @@ ruleset n: node_t do
   end;
 
   -- timing assumption: the guard outlasts the delivery of one message
-  rule "guard expires" psm[n].guard & !link[n].failed & link[n].fresh ==>
+  rule "guard expires" psm[n].guard & !fail(n) & link[n].fresh ==>
   begin
     psm[n].guard := false;
     if trusted(n) then
@@ -251,15 +282,23 @@ invariant "failed span switched at both ends"
     !link[n].failed | (is_switched(psm[0].state) & is_switched(psm[1].state))
   end
 
+invariant "forced span switched at both ends"
+  settled() -> forall n: node_t do
+    !psm[n].forced | (is_switched(psm[0].state) & is_switched(psm[1].state))
+  end
+
+invariant "forced span never in hold-off"
+  forall n: node_t do !psm[n].forced | psm[n].state = SIGNAL_FAIL end
+
 invariant "span ends agree"
   settled() -> is_switched(psm[0].state) = is_switched(psm[1].state)
 
 invariant "no span stuck switched"
-  (settled() & forall n: node_t do !link[n].failed & psm[n].state != WAIT end)
+  (settled() & forall n: node_t do !fail(n) & psm[n].state != WAIT end)
     -> forall n: node_t do psm[n].state = IDLE end
 
 liveness "span returns to normal once failures stop"
-  !quiet | link[0].failed | link[1].failed | (psm[0].state = IDLE & psm[1].state = IDLE)
+  !quiet | fail(0) | fail(1) | (psm[0].state = IDLE & psm[1].state = IDLE)
 
 cover "both ends in wait to restore"
   psm[0].state = WAIT & psm[1].state = WAIT
@@ -278,3 +317,15 @@ cover "both directions failed and switched"
 
 cover "switch held after wait to restore by the far end"
   exists n: node_t do psm[n].state = REMOTE & psm[other(n)].state = WAIT end
+
+cover "both ends forced"
+  psm[0].forced & psm[1].forced
+
+cover "forced span with its direction failed"
+  exists n: node_t do psm[n].forced & link[n].failed end
+
+cover "forced span with the far end in wait to restore"
+  exists n: node_t do psm[n].forced & psm[other(n)].state = WAIT end
+
+cover "forced span seen by the far end"
+  exists n: node_t do psm[n].forced & psm[other(n)].state = REMOTE & trusted(other(n)) end

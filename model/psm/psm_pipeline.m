@@ -26,6 +26,7 @@ type
 var
   holdoff_zero: boolean;
   sf: boolean;
+  force: boolean;
   state: state_t;
   variant: variant_t;
   hold: 0..HOLD_CYCLES;
@@ -57,8 +58,11 @@ end;
 
 -- r is the trusted received request (UNKNOWN while the guard runs) and
 -- expire marks the last tick of the running timer
-function next_state(s: state_t; fail: boolean; r: received_t; expire: boolean): state_t;
+function next_state(s: state_t; fail: boolean; forced: boolean; r: received_t; expire: boolean): state_t;
 begin
+  if forced then
+    return SIGNAL_FAIL;
+  endif;
   if fail then
     switch s
     case IDLE:
@@ -133,6 +137,7 @@ ruleset zero: boolean do
   begin
     holdoff_zero := zero;
     sf := false;
+    force := false;
     state := IDLE;
     variant := NORMAL;
     hold := 0;
@@ -153,7 +158,7 @@ ruleset zero: boolean do
   end;
 end;
 
-ruleset fail: boolean; r: received_t; expire: boolean; steer: boolean; pace_next: boolean do
+ruleset fail: boolean; force_next: boolean; r: received_t; expire: boolean; steer: boolean; pace_next: boolean do
   -- 25 of 36 cycles are paced, so two unpaced cycles never follow each other
   rule "clock" pace | pace_next ==>
   var
@@ -162,7 +167,10 @@ ruleset fail: boolean; r: received_t; expire: boolean; steer: boolean; pace_next
     splice_next: block_t;
   begin
     undefine departure;
-    state_next := next_state(state, sf, r, expire);
+    state_next := next_state(state, sf, force, r, expire);
+    if force then
+      assert state_next = SIGNAL_FAIL "forced span not switched at the next edge";
+    endif;
     if is_switched(state_next) then
       if steer then
         variant_next := STEERED;
@@ -193,7 +201,7 @@ ruleset fail: boolean; r: received_t; expire: boolean; steer: boolean; pace_next
         assert latency < LATENCY_LIMIT "first wrapped block later than 8 cycles";
         departure := latency + 1;
         undefine latency;
-      elsif !fail then
+      elsif !fail & !force_next then
         undefine latency;
       else
         assert latency < LATENCY_LIMIT - 1 "no wrapped block within 8 cycles";
@@ -228,13 +236,18 @@ ruleset fail: boolean; r: received_t; expire: boolean; steer: boolean; pace_next
     endif;
 
     -- edge 0 of the wrap: the signal fail register rises on an unswitched span
+    -- with hold-off zero, or the force rises on one with any hold-off
     if fail & !sf & !is_switched(state_next) & holdoff_zero then
+      latency := 0;
+    endif;
+    if force_next & !force & !is_switched(state_next) & isundefined(latency) then
       latency := 0;
     endif;
 
     variant := variant_next;
     state := state_next;
     sf := fail;
+    force := force_next;
   end;
 end;
 
@@ -271,6 +284,13 @@ cover "first wrapped block leaves at edge 6"
 
 cover "first wrapped block leaves at edge 7"
   !isundefined(departure) & departure = 7
+
+-- with a hold-off only the force starts a measured wrap
+cover "forced wrap with a hold-off leaves at edge 6"
+  !isundefined(departure) & departure = 6 & !holdoff_zero
+
+cover "forced wrap with a hold-off leaves at edge 7"
+  !isundefined(departure) & departure = 7 & !holdoff_zero
 
 cover "looped block transmitted"
   transmit.valid & transmit.looped
