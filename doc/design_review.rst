@@ -195,3 +195,105 @@ placement check finds the pin beside clk_core; R12's channel passes the
 placement check, and hold passes at every corner (worst +2.0 ps), macro
 inputs included; R13's ir check fails, 14.1% on VDD and 18.1% on VSS against
 3%, worst at the east receive macros, and stands in the pending list.
+
+Forced switch (release 1.1)
+---------------------------
+
+The forced switch of release 1.1 was reviewed in the same way, against the
+requirements, the change, and the Protection and Interface chapters, by a
+reviewer who had no part in the change and who worked cases through the
+documents. The RTL stays as specified (fail is sf or force, the force skips
+the hold-off, and the guard is reloaded while fail is set), and every fault
+was fixed in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - force_east allowed 8 cycles from the first edge after CONTROL takes
+       the write, which is edge 1, so a first wrapped block at edge 9
+       would pass, and force_in_holdoff counted from "the write's edge", which
+       can be read as the handshake. Both expected tx_e oh 0x01b3 from edge
+       1, although the APS word reaches the wire only at the next calendar
+       start, up to 15 cycles later, so a correct block would fail.
+     - medium
+     - Every forced switch scenario counts from edge 0, the clk_cfg edge at
+       which CONTROL takes the write, one clk_cfg cycle after the later of
+       the write address and write data handshakes. The first wrapped block
+       leaves at edge 6 or 7, and a latency above 8 fails. Edges are given
+       for ``PSM_STATUS`` and ``APS_TX`` only, and tx oh is checked from the
+       second calendar start after the state change.
+     - ``test=forced_switch`` (force_east, force_in_holdoff, force_in_wait,
+       force_other_remote, force_short_wtr_zero, and the figure
+       ``wrap_latency_cycles``)
+   * - F2
+     - Span w in REMOTE on the west neighbour's SF, then ``force_e``.
+       Neither outcome table had the case. The force is taken, both ports
+       go on the protection variant (0x305), and the node is cut off with
+       its add and drop traffic lost. A force while another span of the
+       ring is switched splits the ring, and nothing told software to check
+       first.
+     - medium
+     - A row in both outcome tables, and a decision that the force has no
+       priority or lockout, since it is a signal fail ordered from
+       software. Software must read the switched bits of ``PSM_STATUS``, and
+       the neighbours' state as its management plane knows it, before it
+       forces a span.
+     - ``test=forced_switch`` (force_other_remote, 0x305 with both ports
+       looping)
+   * - F3
+     - ``HOLDOFF`` = 4, span w in its hold-off, then a control reset with
+       span e forced. The documents gave ``PSM_STATUS`` 0x335 after the
+       reset, but the running count is not reloaded from the reset value 0,
+       so the status reads 0x134 until that count ends. After a core reset
+       the other span was said to switch and revert, where with ``HOLDOFF``
+       = 4 it switches only if its hold-off ends before its reader aligns.
+     - low
+     - The Reset section and both outcome tables say that after a control
+       reset the other span switches at once from IDLE and from HOLDOFF
+       when its running count ends, and after a core reset only if its
+       hold-off ends before alignment (at once with ``HOLDOFF`` 0).
+     - ``test=forced_switch`` (force_cfg_reset with span w's hold-off
+       running through the reset, force_core_reset), and the reference
+       model's tests ``test_control_reset_during_holdoff`` and
+       ``test_core_reset_while_forced``
+   * - F4
+     - With ``WTR`` = 0 the Interface chapter gave 0x144 and ``APS_TX``
+       0x0163 after the clear, where the span goes to REMOTE at the next
+       edge (0x104, 0x0103) until the guard runs out. A force held for less
+       than one calendar can then put no SF on the wire, so the neighbour
+       never switches and this node stays wrapped alone until 66 to 129
+       cycles after the clear. No document said so.
+     - low
+     - The interface row and the chapter's introduction give REMOTE and
+       then IDLE on NR. The short force is a row in both outcome tables,
+       which note that a signal fail as short with ``HOLDOFF`` 0 does the
+       same in release 1.0.
+     - ``test=forced_switch`` (force_guard, force_short_wtr_zero), and the
+       reference model's test ``test_short_force_wtr_zero``
+   * - F5
+     - force_cfg_reset and force_core_reset asked for "an access in the
+       first clk_cfg cycle after the reset ends" without naming the access
+       or its response, so the bench had nothing to check there.
+     - low
+     - force_cfg_reset reads CONTROL in that cycle, before the write of
+       0x033, and expects OKAY with 0. force_core_reset reads
+       ``PSM_STATUS`` and expects OKAY with 0x134, because span e is forced,
+       span w's hold-off runs and both readers hunt.
+     - ``test=forced_switch`` (force_cfg_reset, force_core_reset)
+
+The scenarios named above are those of the Protection chapter's testbench
+scenarios, and ``test=forced_switch`` has not yet been run, on the RTL or on
+a netlist. The reference model's tests pass.
+``test_control_reset_during_holdoff`` and ``test_short_force_wtr_zero`` were
+each seen to fail on a copy of the model with the faulty rule, a running
+hold-off ended by the reset value 0 of ``HOLDOFF`` and a guard that ignores
+the force. From release 1.1 the runs
+``test=slip_fast`` and ``test=slip_slow`` of R2 and R4 are the two halves of
+``test=slip``.

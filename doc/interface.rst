@@ -426,7 +426,8 @@ disabled port's receiver reports signal fail, so the PSM switches that port's
 span as it would for a failed span. Port y then takes its protection variant
 until port x is enabled again, has realigned, and its wait-to-restore has
 run. After a core reset both readers report signal fail until they align, so
-both spans switch and then revert in the same way.
+a span switches, at once with ``HOLDOFF`` = 0 or when its hold-off ends
+before alignment, and then reverts in the same way.
 
 Forced switch
 -------------
@@ -436,8 +437,16 @@ can be worked on without being pulled. The span is switched as on a signal
 fail of port x, but at once, whatever ``HOLDOFF`` holds. The node sends SF
 with the switched bit set on the span, so the neighbour switches too, and
 both ends loop the span's traffic. Clearing the bit releases the span as a
-signal fail that clears: the node sends WTR until the wait-to-restore has run
-out, and the span then reverts on NR from the neighbour.
+signal fail that clears. The node sends WTR until the wait-to-restore has run
+out, and the span then reverts on NR from the neighbour. With ``WTR`` = 0 the
+node sends NR with the switched bit set instead, until received APS is
+trusted again, and then reverts on NR.
+
+The force has no priority over any other switch. A force while the node's
+other span is switched cuts the node off, and a force while another span of
+the ring is switched splits the ring. Software must read the switched bits
+of ``PSM_STATUS``, and the neighbours' state as its management plane knows
+it, before it forces a span.
 
 The core domain sees ``force_x`` as CONTROL holds it, and as 0 while the
 control domain is in reset. The first wrapped block leaves on the far port
@@ -479,10 +488,32 @@ force cleared, sf_x low                 0x144 and ``APS_TX`` 0x0163 from the
                                         next edge, then after the WTR 0 and
                                         0x0003 on NR received, or 0x104 and
                                         0x0103 on SF or WTR received, as for a
-                                        signal fail that clears.
+                                        signal fail that clears. With ``WTR``
+                                        = 0, 0x104 and ``APS_TX`` 0x0103 from
+                                        the next edge until received APS is
+                                        trusted again, then 0 and 0x0003 on
+                                        NR.
+force held for less than one calendar,  SF may never reach ``tx_x_oh``,
+``WTR`` = 0                             because the APS word goes out once per
+                                        calendar (every 14 or 15 cycles at the
+                                        reset pacing). The neighbour then does
+                                        not switch, and this node stays wrapped
+                                        alone (0x104, ``APS_TX`` 0x0103) until
+                                        66 to 129 cycles after the force
+                                        clears. A signal fail as short with
+                                        ``HOLDOFF`` 0 does the same, as in
+                                        release 1.0.
 both spans forced                       Both switched and both ports on their
                                         protection variant, as when both spans
                                         fail: 0x305, both ``APS_TX`` 0x01b3.
+force set while the other span is       Accepted. Both ports go on their
+switched                                protection variant and the node is
+                                        cut off, so its add and drop traffic
+                                        is lost while the force is held, as
+                                        when span x fails: 0x305 with span w
+                                        in REMOTE. A force while another span
+                                        of the ring is switched splits the
+                                        ring.
 APS received while forced               Ignored. Received APS is trusted again
                                         from 65 to 128 cycles after the later
                                         of the force and sf_x clearing.
@@ -498,23 +529,32 @@ control reset alone (``rst_cfg_n``)     Force, ``enable_e`` and ``enable_w``
                                         drop together at edge R+1. Both ports
                                         are disabled and drain, and both
                                         readers report signal fail, so the
-                                        forced span stays switched and the
-                                        other span switches at once (the core
-                                        sees ``HOLDOFF`` 0 during the reset).
-                                        After the reset CONTROL reads 0 and
-                                        ``PSM_STATUS`` 0x335. Each span is
-                                        released after its port is enabled and
-                                        aligned, by the WTR that ``WTR`` holds
-                                        then (256 ticks unless written).
+                                        forced span stays switched. The other
+                                        span switches at once if it was in
+                                        IDLE (the core sees ``HOLDOFF`` 0
+                                        during the reset). One already in its
+                                        hold-off switches when its running
+                                        count ends. After the reset CONTROL
+                                        reads 0, and ``PSM_STATUS`` 0x335, or
+                                        0x134 until such a count ends. Each
+                                        span is released after its port is
+                                        enabled and aligned, by the WTR that
+                                        ``WTR`` holds then (256 ticks unless
+                                        written).
 core reset alone (``rst_core_n``)       CONTROL keeps the force. Both spans are
                                         in IDLE during the reset, and the
                                         ports send nothing. At edge Q+2 the
                                         forced span switches at once and sends
                                         SF, whatever ``HOLDOFF`` holds. The
-                                        other span switches and reverts as
-                                        after every core reset. The forced
-                                        span stays switched after its port
-                                        aligns (0x104), until the force clears.
+                                        other span switches only if its
+                                        hold-off ends before its reader aligns
+                                        (at once with ``HOLDOFF`` 0), and then
+                                        reverts as after every core reset.
+                                        While the readers hunt and its
+                                        hold-off runs, ``PSM_STATUS`` reads
+                                        0x134. The forced span stays switched
+                                        after its port aligns (0x104), until
+                                        the force clears.
 ======================================  ========================================
 
 Where requests meet
@@ -544,7 +584,8 @@ add or drop against a core reset      No transfer from the first edge that sees
                                       the reset. Skid contents are lost.
 add or drop against port disable      As in `Port enable and disable`_.
 forced switch against a signal fail,  As in `Forced switch`_.
-a disable or a reset
+the other span's switch, a disable
+or a reset
 wrap during a calendar A/B switch     Both take effect independently: the
                                       variant at the next paced cycle, the
                                       calendar at the next position 0.

@@ -1007,15 +1007,12 @@ name.
        switch, and a map write to the calendar in use
      - variant from the next paced cycle, calendar from the next position 0,
        the map write outcome
-   * - ``test=slip_fast``
-     - both receive clocks 100 ppm fast
-     - overflow slips counted, no BIP-8 error, no APS lost, no signal fail,
-       the read pointer copy changing at most one bit per clk_core cycle, no
-       overrun
-   * - ``test=slip_slow``
-     - both receive clocks 100 ppm slow
-     - underflow slips counted, one calendar of idle through slots each, no
-       BIP-8 error, no APS lost, the same pointer check
+   * - ``test=slip``
+     - both receive clocks 100 ppm fast, then both 100 ppm slow
+     - overflow slips, then underflow slips counted, one calendar of idle
+       through slots for each underflow slip, no BIP-8 error, no APS lost,
+       no signal fail, the read pointer copy changing at most one bit per
+       clk_core cycle, no overrun
    * - ``test=oam``
      - BIP-8 errors in known bits and calendars, changing APS bytes
      - exact BIP_ERRORS counts, ``sf_bip`` after the fail count, APS_RX,
@@ -1034,6 +1031,21 @@ name.
      - a port disabled in mid-traffic, and during the other port's wrap
      - valid and ready low from the next edge and held, gates closed after
        the drain, the other port still looping
+   * - ``test=forced_switch``
+     - ``force_e`` and ``force_w`` set and cleared against each state of the
+       span, a signal fail, the other span's switch, a port disable, the
+       byte strobes, and each of the control and core resets, as listed in
+       the Protection chapter's testbench scenarios
+     - ``PSM_STATUS``, ``APS_TX``, CONTROL and ``tx_x_oh`` values, looped
+       blocks and the revert times, the responses to the accesses in the
+       first cycle after each reset, and the figure ``wrap_latency_cycles``
+       counted from the clk_cfg edge at which CONTROL takes the write that
+       sets the force
+
+Release 1.0's bench ran the fast and the slow receive clocks as two runs,
+``test=slip_fast`` and ``test=slip_slow``. In release 1.1 they are the two
+halves of the one run ``test=slip``, because the sign-off allows at most
+twelve runs and ``test=forced_switch`` is the twelfth.
 
 The runs print two figures.
 

@@ -152,10 +152,11 @@ Forced switch
 fibre can be worked on without being pulled. The machine takes the force as a
 signal fail without the hold-off. In SIGNAL_FAIL the span sends SF with the
 switched bit set, so the neighbour switches to REMOTE, and both ends loop the
-span's traffic. When the force clears with sf low, the span leaves exactly as
-when sf falls: WAIT with WTR sent, then IDLE or REMOTE by the received APS
-when the WTR ends, or at once with ``WTR`` = 0. Where a force meets another
-request or state:
+span's traffic. When the force clears with sf low, the span leaves as when sf
+falls. It goes to WAIT and sends WTR, and when the WTR ends it goes to IDLE
+or REMOTE by the received APS. With ``WTR`` = 0 it goes to REMOTE at once and
+sends NR with the switched bit set until the guard has run out. Where a force
+meets another request or state:
 
 ================================  ================================================
 force meets                       outcome
@@ -172,9 +173,24 @@ force cleared while sf is set     No change, and no new hold-off. WAIT follows
                                   when sf falls.
 sf falling while forced           No change.
 force cleared, sf low             WAIT at the next edge, or with ``WTR`` = 0
-                                  REMOTE, because the guard is running.
+                                  REMOTE until the guard has run out, then IDLE
+                                  on NR.
+force shorter than one calendar,  SF may never reach the wire, because the APS
+``WTR`` = 0                       word is sent once per calendar (14 or 15
+                                  cycles at the reset pacing). The neighbour
+                                  then stays unswitched, and this node stays
+                                  wrapped alone in REMOTE until 66 to 129 cycles
+                                  after the force clears. A signal fail as short
+                                  does the same with ``HOLDOFF`` = 0, as in
+                                  release 1.0.
 both spans forced                 Both in SIGNAL_FAIL, both ports on P, as when
                                   both spans fail.
+other span switched               SIGNAL_FAIL at edge 1 and both ports on P. The
+                                  node is cut off, and its add and drop traffic
+                                  is lost while the force is held, exactly as
+                                  when the forced span fails (see `Decisions`_).
+another span of the ring          The force is carried out and splits the ring.
+switched
 received APS while forced         Not trusted. The guard is reloaded while sf or
                                   the force is set.
 port x disabled while forced      The disabled port's reader holds sf, so the
@@ -182,10 +198,14 @@ port x disabled while forced      The disabled port's reader holds sf, so the
                                   clears, until the port is enabled and aligned.
 control reset alone               ``force_x`` and ``enable_x`` fall together in
                                   the core domain's view, so the span stays
-                                  switched on the sf of the disabled port (see
+                                  switched on the sf of the disabled port. The
+                                  other span switches at once from IDLE, and
+                                  from HOLDOFF when its running count ends (see
                                   `Reset`_).
 core reset alone                  IDLE during the reset, SIGNAL_FAIL at the first
-                                  edge after it, without a hold-off.
+                                  edge after it, without a hold-off. The other
+                                  span switches only if its hold-off ends before
+                                  its reader aligns.
 ``PSM_STATUS``                    ``sf_x`` shows sf alone, ``switched_x`` and
                                   ``wtr_x`` the state, so a forced span with sf
                                   low reads as REMOTE does. ``APS_TX`` and CONTROL
@@ -239,7 +259,10 @@ edge r+1, which is 64(N-1)+1 to 64N cycles after edge r+1. The span
 unswitches at the first edge that is at or after the end of the WTR and at
 which a trusted NR is seen. It stays in REMOTE, and sends NR with the switched
 bit set, while it waits. ``WTR`` = 0 moves the span from SIGNAL_FAIL to
-REMOTE at edge r+1, because the guard is still running.
+REMOTE at edge r+1, because the guard is still running. A WTR of 2 ticks
+usually ends at the tick edge at which the guard runs out, where the NR is not
+yet trusted, so the span spends one cycle in REMOTE before IDLE. On NR it
+goes straight to IDLE only when edge r+1 is a tick edge.
 
 **Receive guard.** With fail falling at edge r, a received APS is first
 trusted in the cycle after the second tick edge after edge r, which is 65 to
@@ -263,7 +286,9 @@ one cycle of margin.
 
 **APS sent.** ``aps_tx_x`` changes at the same edge as the state. The
 transmit unit carries it in the overhead word of the next calendar that
-starts after the change.
+starts after the change. The transmit register takes ``aps_tx_x`` at the edge
+at which ``tx_x_cal_start`` rises, so a value that is held only between two
+such edges never reaches the wire.
 
 Reset
 -----
@@ -271,8 +296,9 @@ Reset
 A core reset puts both spans in IDLE, both variants to normal, both APS words
 to zero and holds both ``loopback_enable_next`` high, so that the gated flops
 see their reset. The readers hold signal fail from reset until they align, so
-both spans switch after a core reset (with ``HOLDOFF`` = 0 at once) and stay
-switched until the receivers align and the WTR has run out. With the reset
+a span switches after a core reset if ``HOLDOFF`` is 0 (at once) or if its
+hold-off ends before its reader aligns. It then stays switched until the
+receiver has aligned and the WTR has run out. With the reset
 value of 256 ticks the WTR lasts 16,321 to 16,384 cycles from the WAIT entry. A
 testbench that wants an early normal state sets ``WTR`` before it enables the
 ports.
@@ -281,19 +307,24 @@ A core reset keeps CONTROL, and with it any force. Both machines are in IDLE
 from edge R+1 to edge Q+1 of the reset. At edge Q+2 a forced span goes to
 SIGNAL_FAIL whatever ``HOLDOFF`` holds, and sends SF from the first calendar
 after it. It stays there after its reader aligns, until the force clears. The
-other span switches and reverts as above.
+other span switches only if its hold-off ends before its reader aligns, and
+then reverts as above.
 
 A control reset alone clears CONTROL. The core domain sees the reset values
 from the clk_cfg edge R+1 of that reset, clk_core edge k here, so the force and
 both port enables fall together after edge k. The disabled readers set their
-sf registers at edge k+1, and both spans are in SIGNAL_FAIL from edge k+2 on
-(the other span without a hold-off, because ``HOLDOFF`` is seen as 0). A
-forced span whose sf was low spends the one cycle from edge k+1 to edge k+2 in
-WAIT, with WTR in its APS register. No port shows that cycle, because
-``tx_x_valid`` is low from edge k+1 and no register can be read while the
-control domain is in reset. After the reset both ports stay disabled and both
-spans switched (``PSM_STATUS`` 0x335) until software enables the ports. Each
-span then leaves through WAIT when its reader aligns, with the WTR that
+sf registers at edge k+1, and the forced span is in SIGNAL_FAIL from edge k+2
+on. So is the other span if it was switched, and also if it was in IDLE,
+because ``HOLDOFF`` is seen as 0. A span that was already in HOLDOFF keeps
+its running count, because a new setting applies only to the next timer that
+starts, and it switches when that count ends. A forced span whose sf was low
+spends the one cycle from edge k+1 to edge k+2 in WAIT, with WTR in its APS
+register. No port shows that cycle, because ``tx_x_valid`` is low from edge
+k+1 and no register can be read while the control domain is in reset. After
+the reset both ports stay disabled until software enables them, with both
+spans switched (``PSM_STATUS`` 0x335 with span e forced), or 0x134 until a
+running hold-off of span w ends. Each span then leaves through WAIT when its
+reader aligns, with the WTR that
 ``WTR`` holds at that edge (the reset value of 256 ticks unless it has been
 written). The force is not restored.
 
@@ -333,6 +364,12 @@ The following had to be decided while the rules were written.
   neighbour that knows only NR, WTR and SF switches on it.
 - The force skips the hold-off. The hold-off rides out a short signal fail,
   and a switch ordered from software has nothing to ride out.
+- The force has no priority and no lockout, because it is a signal fail
+  ordered from software. A force while the node's other span is switched
+  cuts the node off, and a force while another span of the ring is switched
+  splits the ring, as a second failure would. Software must read the
+  switched bits of ``PSM_STATUS``, and the neighbours' state as its
+  management plane knows it, before it forces a span.
 - The force enters the machine where sf does, so the span leaves it through
   WAIT and the WTR as after a signal fail. A force cleared while sf is set
   therefore needs no rule of its own.
@@ -585,11 +622,16 @@ WTR         1          0x0163      0x0165      0x0167
 SF          1          0x01b3      0x01b5      0x01b7
 ==========  =========  ==========  ==========  ==========
 
-``PSM_STATUS`` values are bits 9:0. A transmitted APS is checked in every
-calendar from the second calendar start after the state change. Wrap latency
-is measured from the first edge at which ``PORT_STATUS.sf`` of the failed port
-is set, or for a force from the clk_cfg edge at which CONTROL takes the
-write, and must be 8 cycles or less.
+``PSM_STATUS`` values are bits 9:0. Where a scenario gives the edge of a
+state change, that edge applies to ``PSM_STATUS`` and ``APS_TX``. A
+transmitted APS (tx oh) is checked in every calendar from the second calendar
+start after the state change. Wrap latency is measured from the first edge at
+which ``PORT_STATUS.sf`` of the failed port is set, or for a force from its
+edge 0 below, and must be 8 cycles or less. With ``WTR`` at 2 ticks a span
+that leaves WAIT usually spends one cycle in REMOTE first (see `Timing`_).
+``PSM_STATUS`` and ``APS_TX`` can show that cycle (0x104 and 0x0103 for span
+e), and tx oh carries it when a calendar starts at the next edge. A scenario
+that expects WAIT and then the revert accepts that cycle.
 
 ==================  ==========  ===============================================  ==================================================
 scenario            run         stimulus                                         expected
@@ -600,25 +642,26 @@ reset_revert        oam         core reset, then enable both ports, rx oh NR    
                                                                                  129 cycles of the WAIT entry
 los_east            wrap_east   assert ``rx_e_los`` and hold it, rx_e oh 0x0005  ``PSM_STATUS`` 0x114, tx_e oh 0x01b3, looped blocks
                                                                                  on tx_w within 8 cycles, tx_e unchanged
-los_east_restore    wrap_east   after los_east, release ``rx_e_los``             0x144 and tx_e oh 0x0163 from the edge after sf
-                                                                                 falls, then 0 and 0x0003 at 65 to 129 cycles after
-                                                                                 the WAIT entry, no looped block later than 4
-                                                                                 cycles after that
+los_east_restore    wrap_east   after los_east, release ``rx_e_los``             0x144 from the edge after sf falls with tx_e oh
+                                                                                 0x0163, then 0 at 65 to 129 cycles after the WAIT
+                                                                                 entry with tx_e oh 0x0003, no looped block later
+                                                                                 than 4 cycles after that
 remote_sf_east      wrap_east   no los, rx_e oh 0x01b5, then 0x0165, then        0x104 and tx_e oh 0x0103 from the SF on, looped
-                                0x0105                                           blocks on tx_w, held through WTR, then 0 and 0x0003
-                                                                                 at the second edge after ``APS_RX`` shows the NR
+                                0x0105                                           blocks on tx_w, held through WTR, then 0 at the
+                                                                                 second edge after ``APS_RX`` shows the NR with
+                                                                                 tx_e oh 0x0003
 lost_sf             oam         rx_e oh from 0x0005 straight to 0x0165, then     switched on WTR: 0x104, tx_e oh 0x0103, then 0 on
                                 0x0005                                           the NR (X1)
-wtr_zero_guard      oam         ``WTR`` = 0, ``rx_e_los`` for 200 cycles,        0x104 and tx_e oh 0x0103 for at least 65 cycles
-                                rx_e oh 0x0005                                   after sf falls, then 0 (X2)
+wtr_zero_guard      oam         ``WTR`` = 0, ``rx_e_los`` for 200 cycles,        0x104 for at least 65 cycles after sf falls with
+                                rx_e oh 0x0005                                   tx_e oh 0x0103, then 0 (X2)
 stale_mirror        oam         ``WTR`` = 1, rx_e oh 0x0005, stop clk_rx_e for   ``switched_e`` never clears and tx_w keeps looping,
                                 500 cycles, restart with rx_e oh 0x01b5, then    tx_e oh 0x01b3, then 0x0163 for at most 64 cycles,
                                 0x0105 after 300 cycles                          then 0x0103, then 0 on the NR (X4)
 both_wtr_east       wrap_east   ``rx_e_los`` with rx_e oh 0x01b5, release los    0x144, then 0x104 with tx_e oh 0x0103 at the end of
                                 and send 0x0165 until 400 cycles later, then     the WTR, no cycle on tx_w without looping while
                                 0x0105                                           0x0165 is received, then 0 on the NR (X3)
-sf_during_wtr       oam         ``HOLDOFF`` = 2, ``rx_e_los`` until switched,    on the second los, 0x114 and tx_e oh 0x01b3 at the
-                                release, reassert during WAIT                    edge after sf, without a new hold-off
+sf_during_wtr       oam         ``HOLDOFF`` = 2, ``rx_e_los`` until switched,    on the second los, 0x114 at the edge after sf with
+                                release, reassert during WAIT                    tx_e oh 0x01b3, without a new hold-off
 holdoff_hit         oam         ``HOLDOFF`` = 4, ``rx_e_los`` pulse of 100       0x010 during the pulse, never switched, tx_e oh
                                 cycles, later held                               0x0003, on the held los 0x114 at 193 to 256 cycles
                                                                                  after edge 1
@@ -635,27 +678,38 @@ steer_east          steer       ``CONTROL.steer`` = 1, ``rx_e_los``, clear and  
 
 The forced switch scenarios run in ``test=forced_switch``. CONTROL is written
 with ``axi_wstrb`` 0x3 unless a scenario gives the strobes, so 0x033 is both
-ports enabled at node 3, 0x133 adds ``force_e`` and 0x333 both forces.
+ports enabled at node 3, 0x133 adds ``force_e`` and 0x333 both forces. Edge 0
+of a force is the clk_cfg edge at which CONTROL takes the write that sets it,
+one clk_cfg cycle after the later of the write address and write data
+handshakes, and the edges after it are clk_core edges (see `Timing`_). The
+first wrapped block of a force leaves at edge 6 or 7, and a wrap latency
+above 8 fails the scenario.
 
 ====================  ==============================================  ====================================================
 scenario              stimulus                                        expected
 ====================  ==============================================  ====================================================
-force_east            ``HOLDOFF`` = 4, CONTROL 0x133, rx_e oh 0x0005  0x104 and tx_e oh 0x01b3 from the first edge after
-                                                                      CONTROL takes the write, looped blocks on tx_w
-                                                                      within 8 cycles of that edge, tx_e unchanged,
-                                                                      CONTROL reads 0x133
-force_east_release    after force_east, rx_e oh 0x0105, then CONTROL  0x144 and tx_e oh 0x0163 from the edge after the
-                      0x033                                           write, then 0 and 0x0003 at 65 to 129 cycles after
-                                                                      the WAIT entry, no looped block later than 4 cycles
-                                                                      after that
-force_in_holdoff      ``HOLDOFF`` = 4, ``rx_e_los``, 20 cycles later  0x010, then 0x114 and tx_e oh 0x01b3 from the first
-                      CONTROL 0x133                                   edge after the write, wrap latency 8 or less from
-                                                                      the write's edge
-force_in_wait         ``rx_e_los`` until switched, release, CONTROL   0x144, then 0x104 and tx_e oh 0x01b3 from the edge
-                      0x133 during WAIT, CONTROL 0x033 300 cycles     after the first write, then 0x144 again for a whole
-                      later                                           WTR (at least 65 cycles), then 0
-force_in_remote       rx_e oh 0x01b5, CONTROL 0x133, rx_e oh 0x0105,  0x104 with tx_e oh 0x0103, then 0x01b3 with 0x104
-                      CONTROL 0x033                                   unchanged, then 0x144 and 0x0163 after the clear,
+force_east            ``HOLDOFF`` = 4, CONTROL 0x133, rx_e oh 0x0005  0x104 from edge 1 with tx_e oh 0x01b3, looped blocks
+                                                                      on tx_w from edge 6 or 7, tx_e unchanged, CONTROL
+                                                                      reads 0x133
+force_east_release    after force_east, rx_e oh 0x0105, then CONTROL  0x144 from the edge after the write with tx_e oh
+                      0x033                                           0x0163, then 0 at 65 to 129 cycles after the WAIT
+                                                                      entry with tx_e oh 0x0003, no looped block later
+                                                                      than 4 cycles after that
+force_in_holdoff      ``HOLDOFF`` = 4, ``rx_e_los``, 20 cycles later  0x010, then 0x114 from edge 1 with tx_e oh 0x01b3,
+                      CONTROL 0x133                                   looped blocks on tx_w from edge 6 or 7
+force_in_wait         ``rx_e_los`` until switched, release, CONTROL   0x144, then 0x104 from edge 1 of the first write
+                      0x133 during WAIT, CONTROL 0x033 300 cycles     with tx_e oh 0x01b3, then 0x144 again for a whole
+                      later                                           WTR (at least 65 cycles) with tx_e oh 0x0163, then
+                                                                      0
+force_in_remote       rx_e oh 0x01b5, CONTROL 0x133, rx_e oh 0x0105,  0x104 with tx_e oh 0x0103, then tx_e oh 0x01b3 with
+                      CONTROL 0x033                                   0x104 unchanged, then 0x144 and tx_e oh 0x0163
+                                                                      after the clear, then 0 on the NR
+force_other_remote    rx_w oh 0x01b7, CONTROL 0x133, CONTROL 0x033    0x201 with tx_w oh 0x0103 and looped blocks on
+                      300 cycles later, then rx_w oh 0x0107           tx_e, then 0x305 from edge 1 with tx_e oh 0x01b3,
+                                                                      looped blocks on tx_w from edge 6 or 7, both ports
+                                                                      loop, idle where a looped entry meets a loopback
+                                                                      entry, then 0x345 after the clear with tx_e oh
+                                                                      0x0163, 0x201 after the WTR with tx_e oh 0x0003,
                                                                       then 0 on the NR
 force_clear_sf        ``HOLDOFF`` = 4, CONTROL 0x133, ``rx_e_los``,   0x104, 0x114 while los is held, tx_e oh 0x01b3
                       CONTROL 0x033, release ``rx_e_los``             throughout, no HOLDOFF state, then 0x144 from the
@@ -665,21 +719,32 @@ sf_clear_forced       ``rx_e_los``, CONTROL 0x133, release            0x114, the
 force_both            CONTROL 0x333, then 0x033                       0x305, both tx oh 0x01b3, both ports loop, idle
                                                                       where a looped entry meets a loopback entry, then
                                                                       both spans revert as in force_east_release
-force_guard           ``WTR`` = 0, rx_e oh 0x0005, CONTROL 0x133,     0x104 with tx_e oh 0x0103 for at least 65 cycles
-                      then CONTROL 0x033                              after the clear, then 0 and 0x0003 by 129 cycles
+force_guard           ``WTR`` = 0, rx_e oh 0x0005, CONTROL 0x133,     0x104 from the edge after the clear for at least 65
+                      then CONTROL 0x033                              cycles with tx_e oh 0x0103, then 0 at 66 to 129
+                                                                      cycles after the clear with tx_e oh 0x0003
+force_short_wtr_zero  ``WTR`` = 0, rx_e oh 0x0005, CONTROL 0x133      tx_e oh never 0x01b3 (0x0003, 0x0103 while
+                      taken at the edge at which ``tx_e_cal_start``   switched, then 0x0003), 0x104 from edge 1, then 0
+                      rises or the edge after, and CONTROL 0x033      at 66 to 129 cycles after the clear, looped blocks
+                      back to back, taken at most 10 cycles later     on tx_w from edge 6 or 7 and none later than 4
+                                                                      cycles after the revert
 force_disabled        CONTROL 0x133, CONTROL 0x132, CONTROL 0x032,    0x104, then 0x114 while port e is disabled and after
                       300 cycles later CONTROL 0x033                  the force clears, then 0x144 after port e has
                                                                       aligned, then 0
 force_strobes         CONTROL data 0x100 with wstrb 0x2, data 0x037   CONTROL reads 0x133 and 0x104, then 0x137 and 0x108
                       with wstrb 0x1, data 0x033 with wstrb 0xf       (steered, force kept), then 0x033 and 0x144 (force
                                                                       cleared by the full write)
-force_cfg_reset       CONTROL 0x133, ``rst_cfg_n`` low for 20         no AXI transfer from edge R+2, CONTROL reads 0 and
-                      clk_cfg cycles in mid-traffic, then ``WTR`` =   ``PSM_STATUS`` 0x335 after the reset, tx_e and tx_w
-                      2 and CONTROL 0x033, an access in the first     valid low until enabled, both spans in WAIT after
-                      clk_cfg cycle after the reset ends              alignment, then 0
-force_core_reset      ``HOLDOFF`` = 4, CONTROL 0x133, ``rst_core_n``  0x134 from edge Q+2 while both readers hunt and span
-                      low for 20 cycles in mid-traffic                w's hold-off runs (span e switched without a
-                                                                      hold-off), tx_e oh 0x01b3 from the first calendar,
-                                                                      0x104 once both have aligned and span w has reverted
-                                                                      as after every core reset, held until CONTROL 0x033
+force_cfg_reset       ``HOLDOFF`` = 4, CONTROL 0x133, ``rx_w_los``,   no AXI transfer from edge R+2, the CONTROL read
+                      20 cycles later ``rst_cfg_n`` low for 20        OKAY with 0, ``PSM_STATUS`` 0x134 after the reset
+                      clk_cfg cycles in mid-traffic, a read of        while span w's hold-off keeps counting, 0x335 from
+                      CONTROL offered in the first clk_cfg cycle      193 to 256 cycles after its edge 1, tx_e and tx_w
+                      after the reset ends, then after 0x335          valid low until enabled, both spans in WAIT after
+                      release ``rx_w_los``, ``WTR`` = 2 and CONTROL   alignment (0x3c5), then 0
+                      0x033
+force_core_reset      ``HOLDOFF`` = 4, CONTROL 0x133, ``rst_core_n``  the read OKAY with 0x134, which holds from edge Q+2
+                      low for 20 cycles in mid-traffic, a read of     while both readers hunt and span w's hold-off runs
+                      ``PSM_STATUS`` offered in the first clk_cfg     (span e switched without a hold-off), tx_e oh
+                      cycle after the reset ends                      0x01b3 from the first calendar, then 0x104 once
+                                                                      both have aligned, held until CONTROL 0x033. Span
+                                                                      w switches in between only if its hold-off ends
+                                                                      before its reader aligns.
 ====================  ==============================================  ====================================================

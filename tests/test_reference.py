@@ -487,6 +487,31 @@ def test_guard_while_forced():
         assert 65 <= revert <= 128, revert
 
 
+def test_short_force_wtr_zero():
+    for phase in TICK_PHASES:
+        for held in (1, 8, 13):
+            bench = Protection(phase, wtr=0)
+            bench.settle()
+            bench.write_control(FORCE_E)
+            forced = bench.mark()
+            bench.run(held)
+            bench.write_control(ENABLED)
+            cleared = bench.mark()
+            bench.run(200)
+
+            # SF is in the APS register only while the force is seen
+            sent = [entry[3] for entry in bench.since(forced)]
+            assert sent[:held] == [NODE_SF] * held
+            assert NODE_SF not in sent[held:]
+
+            # the node holds its wrap alone until the guard has run out
+            after = bench.since(cleared)
+            assert after[0][0] == ref.REMOTE and after[0][2:4] == (0x104, NODE_NR_SWITCHED)
+            revert = first_index(after, lambda entry: entry[0] == ref.IDLE)
+            assert 65 <= revert <= 128, revert
+            assert all(entry[2] == 0x104 for entry in after[:revert])
+
+
 def test_port_disabled_while_forced():
     bench = Protection()
     bench.settle()
@@ -535,6 +560,29 @@ def test_control_reset_while_forced():
     assert bench.now()[:3] == (ref.WAIT, ref.WAIT, 0x3C5)
     bench.run(200)
     assert bench.now()[2] == 0
+
+
+def test_control_reset_during_holdoff():
+    for phase in TICK_PHASES:
+        bench = Protection(phase, holdoff=4)
+        bench.settle()
+        bench.write_control(FORCE_E)
+        bench.run(5)
+        bench.los["w"] = 1
+        start = bench.mark()
+        bench.run(20)
+        bench.node.control_reset(True)
+        bench.run(40)
+        bench.node.control_reset(False)
+        bench.run(300)
+        trace = bench.since(start)
+
+        # the running hold-off keeps its count, although HOLDOFF now reads 0
+        edge_1 = first_index(trace, lambda entry: entry[1] == ref.HOLDOFF)
+        switch = first_index(trace, lambda entry: entry[1] == ref.SIGNAL_FAIL)
+        assert 193 <= switch - edge_1 <= 256, switch - edge_1
+        assert all(entry[2] == 0x134 for entry in trace[60:switch])
+        assert trace[switch][2] == 0x335
 
 
 def test_core_reset_while_forced():
