@@ -1062,8 +1062,10 @@ The runs print two figures.
   wraps and steers, of the number of clk_core edges from cycle 0 to the edge
   at which the transmit output register first presents a block of the new
   variant. For a wrap raised by ``rx_x_los``, edge -2 is the first clk_core
-  edge at which the pin is high and cycle 0 is two edges later. For any
-  other cause, cycle 0 is the edge at which the signal-fail register is set.
+  edge at which the pin is high and cycle 0 is two edges later. For a
+  forced switch (release 1.1), cycle 0 is the clk_cfg edge at which CONTROL
+  takes the write that sets the force. For any other cause, cycle 0 is the
+  edge at which the signal-fail register is set.
   A run fails if N is above 8. Every such run also checks that every looped
   block leaves at the calendar position and lane that the other port's map
   gives it.

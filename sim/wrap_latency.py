@@ -47,6 +47,8 @@ def main():
                         help="final or synth netlist runs of gatesim, or the RTL runs of bench")
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--table", type=Path, default=Path("build/wrap_latency.txt"))
+    parser.add_argument("--require", action="append", default=[], metavar="RUN",
+                        help="a run that must print a wrap latency (test=wrap_east, for instance)")
     args = parser.parse_args()
 
     if args.netlist == "rtl":
@@ -77,6 +79,10 @@ def main():
         rows.append((name, worst, found))
 
     figures = [worst for _, worst, _ in rows if worst is not None]
+    printed = {name for name, worst, _ in rows if worst is not None}
+    for name in args.require:
+        if name not in printed:
+            problems.append(f"{name}: no wrap latency printed")
     if not figures:
         problems.append(f"no run in {log_dir} printed a wrap latency")
     for name, worst, _ in rows:
