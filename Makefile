@@ -6,13 +6,13 @@ SIGNOFF_CORES ?= 8
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all ci ci-function ci-goals ci-reference ci-early ci-floorplan signoff
+.PHONY: all ci ci-function ci-goals ci-reference ci-early ci-floorplan ci-eco signoff
 
 all: place
 
 # landing checks: lock, design, coverage and mutants, then the flow through placement,
 # the bench with the goals, the early sign-off on the placed database and the floorplan check
-ci: ci-function ci-reference flow-ci ci-goals ci-early ci-floorplan
+ci: ci-function ci-reference flow-ci ci-goals ci-early ci-floorplan ci-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
@@ -20,6 +20,11 @@ ci-function:
 # the goals take the bench's figures and the die area, which the placement check measures
 ci-goals: build/flow/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals -D database=build/flow/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-goals
+
+# release 1.1's patched copy: its bench and coverage, and mutants drawn in the modules that the patch changes
+ci-eco: eco-source
+	signoff run signoff/oxheart_rpe-forced_switch.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-eco
+	signoff run signoff/oxheart_rpe-forced_switch-changed.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-mutants
 
 ci-reference:
 	python3 tests/test_reference.py

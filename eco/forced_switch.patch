@@ -348,7 +348,16 @@
        strict();
      endtask
  
-@@ -1096,7 +1145,8 @@
+@@ -1055,6 +1104,8 @@
+       cycles(60);
+       pacer_stop_exact();
+       cycles(60);
++      pacer_ratio();
++      cycles(60);
+     endtask
+ 
+     task automatic register_responses();
+@@ -1096,7 +1147,8 @@
        map_check(1, 63);
        reg_expect(REG_HOLDOFF, 32'h0000_0066, 32'h0000_ffff);
        reg_write(REG_HOLDOFF, 32'h0);
@@ -358,7 +367,49 @@
        reg_expect(REG_CONTROL, control);
        reg_write(MAP_W + 12'(8 * 62), 32'h1122_3344);
        reg_write_strobe(MAP_W + 12'(8 * 62 + 4), 32'h5566_7788, 4'b0101);
-@@ -1285,12 +1335,14 @@
+@@ -1281,16 +1333,56 @@
+       end
+     endtask
+ 
++    // the scoreboard models the reset ratio only, so while another ratio runs
++    // the valid bits alone mark the paced cycles; the readers then lag the
++    // writers by one entry in 53 cycles, which the watermarks absorb
++    task automatic pacer_ratio();
++      logic [31:0] data;
++      int counted [2];
++      step("PACE denominator 37 written by byte strobe 1 alone: it reads back, and the ports send 150 of 222 cycles");
++      reg_read(PORT_E + REG_PORT_STATUS, data);
++      $display("port e fill %0d before the ratio change", data[21:16]);
++      u_board.pacer_stopped = 1'b1;
++      reg_write_strobe(REG_PACE, 32'hffff_e5ff, 4'b0010);
++      reg_expect(REG_PACE, 32'h0000_2519);
++      cycles(20);
++
++      // 222 cycles are six whole periods of 25 in 37
++      counted = '{0, 0};
++      repeat (222) begin
++        cycles(1);
++        if (tx_e_valid === 1'b1) counted[0]++;
++        if (tx_w_valid === 1'b1) counted[1]++;
++      end
++      $display("paced at 25 in 37: tx_e_valid high in %0d and tx_w_valid in %0d of 222 cycles", counted[0], counted[1]);
++      for (int port = 0; port < 2; port++) begin
++        if (counted[port] != 150) fail($sformatf("tx_%s_valid high in %0d of 222 cycles at 25 in 37, expected 150",
++                                                 port_name(port), counted[port]));
++      end
++
++      reg_write_strobe(REG_PACE, 32'h0000_2400, 4'b0010);
++      reg_expect(REG_PACE, 32'h0000_2419);
++      cycles(20);
++      u_board.track.restart_pacer();
++      u_board.pacer_stopped = 1'b0;
++      reg_read(PORT_E + REG_PORT_STATUS, data);
++      $display("port e fill %0d after the ratio change", data[21:16]);
++      reg_expect(PORT_E + REG_SLIPS, 32'h0);
++      reg_expect(PORT_W + REG_SLIPS, 32'h0);
++    endtask
++
+     task automatic run_slip(int ppm);
        logic [31:0] data;
        int start;
        int slips [2];
@@ -373,7 +424,7 @@
        start = now();
        slips = '{0, 0};
        while ((slips[0] == 0 || slips[1] == 0) && now() - start < 60000) begin
-@@ -1310,7 +1362,7 @@
+@@ -1310,7 +1402,7 @@
          int counted;
          reg_read(port_base(port) + REG_SLIPS, data);
          counted = ppm > 0 ? int'(data[15:0]) : int'(data[31:16]);
@@ -382,7 +433,7 @@
          $display("port %s: %0d slips counted, %0d seen on transmit", port_name(port), counted, seen);
          if (counted == 0) fail($sformatf("no slip counted on port %s", port_name(port)));
          if (counted != seen) fail($sformatf("port %s counted %0d slips, transmit showed %0d", port_name(port), counted, seen));
-@@ -1320,6 +1372,18 @@
+@@ -1320,6 +1412,18 @@
          check_aps_mirror(port);
        end
        expect_psm(10'h000);
@@ -401,7 +452,161 @@
      endtask
  
      // the receive mirror holds one of the last APS words sent, which rotate
-@@ -1816,6 +1880,523 @@
+@@ -1540,6 +1644,36 @@
+       expect_psm(10'h000);
+       reg_write(REG_RX_CONFIG, {2'b0, 6'd32, 2'b0, 6'd20, 2'b0, 6'd44, 4'h0, 4'd4});
+       cycles(40);
++
++      for (int port = 0; port < 2; port++) begin
++        disabled_errors(port);
++        cycles(40);
++      end
++    endtask
++
++    // the receive gate of a disabled port is closed, so calendars that arrive
++    // meanwhile are never checked; the one calendar that spans the restart of
++    // the gate may be, and is allowed to count
++    task automatic disabled_errors(int port);
++      logic [31:0] earlier;
++      logic [31:0] later;
++      step($sformatf("errored calendars that reach port %s while it is disabled are not counted", port_name(port)));
++      reg_read(port_base(port) + REG_BIP_ERRORS, earlier);
++      u_board.track.expect_variant(1 - port, u_board.protection_variant, now(), FAR);
++      u_board.track.expect_aps(port, aps(APS_SF, 1'b1, node_id), FAR);
++      set_control(port == 1, port == 0, 1'b0, 1'b0);
++      cycles(60);
++      send_errors(port, 8'hff, 4);
++      cycles(40);
++      reenable(port == 0 ? 2'b01 : 2'b10);
++      reg_read(port_base(port) + REG_BIP_ERRORS, later);
++      $display("port %s: %0d errored calendars and %0d bit errors counted over the disable, 4 and 32 sent", port_name(port),
++               later[31:16] - earlier[31:16], later[15:0] - earlier[15:0]);
++      if (later[31:16] - earlier[31:16] > 16'd1) begin
++        fail($sformatf("port %s counted %0d errored calendars sent while it was disabled", port_name(port),
++                       later[31:16] - earlier[31:16]));
++      end
++      expect_psm(10'h000);
+     endtask
+ 
+     // BIP-8 errors in the next calendars of a port, returning once sent
+@@ -1735,26 +1869,36 @@
+ 
+     // a disabled port reports signal fail, and with hold-off zero its span
+     // switches at once, so the other port's loopback holds this splice gate
+-    // open. A hold-off of 16 ticks keeps the span unswitched and leaves the
+-    // map read as the only enable of the gate.
+-    task automatic closed_gate_map_reads();
++    // open. A hold-off of 40 ticks keeps the span unswitched through every
++    // read below and leaves the map read as the only enable of the gate.
++    task automatic closed_gate_map_reads(int port);
++      int other;
++      int slot_edge;
+       bit finished;
+-      step("map of port e written and read back while the port is off and its splice gate closed");
+-      reg_write(REG_HOLDOFF, 32'd16);
+-      u_board.track.expect_variant(1, u_board.protection_variant, now(), FAR);
+-      u_board.track.expect_aps(0, aps(APS_SF, 1'b1, node_id), FAR);
+-      set_control(1'b0, 1'b1, 1'b0, 1'b0);
++      logic [31:0] data;
++      logic [1:0] response;
++      logic [31:0] status_value;
++      logic [31:0] status_mask;
++      other = 1 - port;
++      status_value = port == 0 ? 32'h0000_0010 : 32'h0000_0020;
++      status_mask = port == 0 ? 32'h0000_011c : 32'h0000_0223;
++      step($sformatf("map of port %s written and read back while the port is off and its splice gate closed",
++                     port_name(port)));
++      reg_write(REG_HOLDOFF, 32'd40);
++      u_board.track.expect_variant(other, u_board.protection_variant, now(), FAR);
++      u_board.track.expect_aps(port, aps(APS_SF, 1'b1, node_id), FAR);
++      set_control(port == 1, port == 0, 1'b0, 1'b0);
+       cycles(40);
+-      reg_expect(PORT_E + REG_PORT_STATUS, 32'h0000_0010, 32'h0000_0050);
+-      reg_expect(REG_PSM_STATUS, 32'h0000_0010, 32'h0000_011c);
++      reg_expect(port_base(port) + REG_PORT_STATUS, 32'h0000_0010, 32'h0000_0050);
++      reg_expect(REG_PSM_STATUS, status_value, status_mask);
+ 
+       // a hung read ends the run here rather than at the watchdog
+       finished = 1'b0;
+       fork
+         begin
+-          cycles(600);
++          cycles(600 + 74 * 18);
+           if (!finished) begin
+-            fail("map access of port e with its splice gate closed did not complete within 600 cycles");
++            fail($sformatf("map access with the splice gate of port %s closed did not complete in time", port_name(port)));
+             finish();
+           end
+         end
+@@ -1762,23 +1906,45 @@
+ 
+       // each read returns a word other than the one before, so stale read data shows
+       u_axi.longest_read = 0;
+-      map_write(0, 60, 64'h3c5a_0f1e_2d4b_6987);
+-      map_write(0, 61, 64'hc3a5_f0e1_d2b4_9678);
+-      map_check(0, 60);
+-      map_check(0, 61);
+-      map_check(0, 7);
+-      map_check(0, 61);
++      map_write(port, 60, port == 0 ? 64'h3c5a_0f1e_2d4b_6987 : 64'h7896_b4d2_e1f0_a5c3);
++      map_write(port, 61, port == 0 ? 64'hc3a5_f0e1_d2b4_9678 : 64'h8769_4b2d_1e0f_5a3c);
++      map_check(port, 60);
++      map_check(port, 61);
++      map_check(port, 7);
++      map_check(port, 61);
++
++      // A read of the other port's map must not touch this port's sequencer,
++      // whose gate would close again behind it with a read left half done. Its
++      // address is taken 74 cycles after the one before, so the 18 reads meet
++      // every even phase of the pacer's 36-cycle pattern, and each is followed
++      // by a read of a word of this port other than the one it asked for.
++      step($sformatf("reads of the map of port %s, each followed by one of port %s with its gate closed",
++                     port_name(other), port_name(port)));
++      slot_edge = now() + 8;
++      for (int index = 0; index < 18; index++) begin
++        read_taken_at(map_base(other) + 12'(8 * 61 + 4 * (index % 2)), slot_edge + 74 * index, data, response);
++        if (response !== RESP_OKAY || data !== map_shadow[other][61][32 * (index % 2) +: 32]) begin
++          fail($sformatf("map %s word 61 half %0d answered %0d with %08h, expected %08h", port_name(other), index % 2,
++                         response, data, map_shadow[other][61][32 * (index % 2) +: 32]));
++        end
++        u_axi.read(map_base(port) + 12'(8 * 60 + 4 * (index % 2)), data, response);
++        if (response !== RESP_OKAY || data !== map_shadow[port][60][32 * (index % 2) +: 32]) begin
++          fail($sformatf("map %s word 60 half %0d after a read of port %s answered %0d with %08h, expected %08h",
++                         port_name(port), index % 2, port_name(other), response, data,
++                         map_shadow[port][60][32 * (index % 2) +: 32]));
++        end
++      end
+       finished = 1'b1;
+       $display("longest map read with the splice gate closed: %0d cycles from address to data", u_axi.longest_read);
+       if (u_axi.longest_read > 12 + 2) fail($sformatf("map read took %0d cycles", u_axi.longest_read));
+-      reg_expect(PORT_E + REG_PORT_STATUS, 32'h0000_0010, 32'h0000_0050);
+-      reg_expect(REG_PSM_STATUS, 32'h0000_0010, 32'h0000_011c);
++      reg_expect(port_base(port) + REG_PORT_STATUS, 32'h0000_0010, 32'h0000_0050);
++      reg_expect(REG_PSM_STATUS, status_value, status_mask);
+ 
+       // the span switches when the hold-off ends
+-      while (u_board.pending_variant[1]) cycles(1);
++      while (u_board.pending_variant[other]) cycles(1);
+       reg_write(REG_HOLDOFF, 32'h0);
+-      reenable(2'b01);
+-      map_check(0, 60);
++      reenable(port == 0 ? 2'b01 : 2'b10);
++      map_check(port, 60);
+     endtask
+ 
+     task automatic run_port_disable();
+@@ -1794,7 +1960,9 @@
+       reenable(2'b01);
+       cycles(60);
+ 
+-      closed_gate_map_reads();
++      closed_gate_map_reads(0);
++      cycles(60);
++      closed_gate_map_reads(1);
+       cycles(60);
+ 
+       step("port w off while port e loops its traffic");
+@@ -1816,6 +1984,523 @@
        cycles(60);
      endtask
  
@@ -925,7 +1130,7 @@
      task automatic run(string name);
        case (name)
          "workload": run_workload();
-@@ -1824,12 +2405,12 @@
+@@ -1824,12 +2509,12 @@
          "steer": run_steer();
          "resets": run_resets();
          "calendar_switch": run_calendar_switch();
@@ -953,7 +1158,7 @@
    function automatic void fail(string message);
      errors++;
      if (errors <= 30) $display("ERROR %0t axi: %s", $realtime, message);
-@@ -169,6 +173,10 @@
+@@ -169,17 +173,27 @@
        if (response_hs && !(address_done && data_done)) begin
          fail($sformatf("write response to %03h before the write", write_address));
        end
@@ -964,3 +1169,28 @@
        if (response_hs) begin
          write_response = axi_bresp;
          last_write_edge = edge_count + 1;
+       end
+       after_sample();
++
++      // once taken, address and data are changed, as AXI allows, so that a
++      // slave that samples them again is seen
+       if (address_hs) begin
+         axi_awvalid = 1'b0;
++        axi_awaddr = ~write_address;
+         address_done = 1'b1;
+       end
+       if (data_hs) begin
+         axi_wvalid = 1'b0;
++        axi_wdata = ~write_data;
++        axi_wstrb = ~write_strobe;
+         data_done = 1'b1;
+       end
+       if (!address_done && !axi_awvalid) begin
+@@ -239,6 +253,7 @@
+       after_sample();
+       if (address_hs) begin
+         axi_arvalid = 1'b0;
++        axi_araddr = ~read_address;
+         address_done = 1'b1;
+       end
+       if (data_hs) begin

@@ -16,19 +16,11 @@ module = "rpe_bus_pipeline"
 reason = "unchanged by the forced switch patch"
 
 [[mutants.keep]]
-module = "rpe_clock_buffer"
-reason = "unchanged by the forced switch patch"
-
-[[mutants.keep]]
 module = "rpe_clock_divider"
 reason = "unchanged by the forced switch patch"
 
 [[mutants.keep]]
 module = "rpe_drop"
-reason = "unchanged by the forced switch patch"
-
-[[mutants.keep]]
-module = "rpe_gray_sync"
 reason = "unchanged by the forced switch patch"
 
 [[mutants.keep]]
@@ -80,13 +72,10 @@ module = "rpe_splice"
 reason = "unchanged by the forced switch patch"
 
 [[mutants.keep]]
-module = "rpe_sram_64x64"
-reason = "unchanged by the forced switch patch"
-
-[[mutants.keep]]
 module = "rpe_sync_bit"
 reason = "unchanged by the forced switch patch"
 
 [[mutants.keep]]
 module = "rpe_transmit"
 reason = "unchanged by the forced switch patch"
+
