@@ -36,7 +36,8 @@ ci-floorplan: build/flow/4_place.odb
 	python3 flow/scripts/check_floorplan.py build/flow
 
 # the whole build to GDS and views, the project's own checks of the final
-# layout, then the sign-off; every step runs, and any failure fails the target
+# layout, then the sign-off; then release 1.1's ECO on that layout with its
+# own checks and sign-off; every step runs, and any failure fails the target
 signoff: build/flow/6_final.gds views trunk-report
 	@failed=0; \
 	$(MAKE) feed-check || failed=$$((failed + 1)); \
@@ -47,4 +48,5 @@ signoff: build/flow/6_final.gds views trunk-report
 	python3 flow/scripts/check_views.py build/flow/views || failed=$$((failed + 1)); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
 	$(MAKE) wrap-latency || failed=$$((failed + 1)); \
+	$(MAKE) signoff-eco || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi

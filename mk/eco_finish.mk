@@ -33,9 +33,17 @@ endef
 
 define eco_round
 	$(call eco_finish_run,round_$(1),FLOW_BUILD=$(ECO_FINISH_BUILD) FLOW_ECO=$(2) FLOW_IN=$(3) FLOW_OUT=$(basename $(notdir $@)) \
+	  FLOW_BASE_CELLS=$(ECO_FINISH_BUILD)/base_cells.txt \
 	  $(ECO_FINISH_OPENROAD) flow/scripts/eco_round.tcl)
 	@grep -h "^eco " $(ECO_FINISH_BUILD)/logs/round_$(1).log | grep -E "at entry|after the round|nothing to mend|added|routed again$$|reverted" || true
 endef
+
+# release 1.0's cells by name, from its final layout, fill aside; the rounds keep these in place
+$(ECO_FINISH_BUILD)/base_cells.txt: $(ECO_BASE)/6_final.def
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && /^ *- / && $$3 !~ /^FILLER/ {print $$2}' $< > $@.new
+	@test -s $@.new || { echo "no cells read from $<"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # timing rounds on the routed patch: the clock pins' slew at TT, since it moves clock arrivals, then hold
 # at SS and FF together, setup at SS, the nets still over the slew or capacitance limit, and hold once
@@ -43,7 +51,8 @@ endef
 # database, so an interrupted ECO goes on from the last round that ended.
 # The routed patch's parasitics are hashed with it but are not a prerequisite, since its database, written
 # after them, stands for both.
-$(ECO_FINISH_BUILD)/rounds.inputs: $(ECO_FINISH_BUILD)/eco_2_route.odb flow/scripts/eco_round.tcl $(BACKEND_TCL) FORCE
+$(ECO_FINISH_BUILD)/rounds.inputs: $(ECO_FINISH_BUILD)/eco_2_route.odb $(ECO_FINISH_BUILD)/base_cells.txt flow/scripts/eco_round.tcl \
+  $(BACKEND_TCL) FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@sha256sum $(filter-out FORCE,$^) $(ECO_FINISH_BUILD)/eco_2_route.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -153,6 +162,7 @@ eco-wrap-latency:
 # the ECO's layout, views and checks, then its sign-off; every step runs, and any failure fails the target
 signoff-eco: $(ECO_FINISH_BUILD)/6_final.gds $(ECO_FINISH_BUILD)/views/oxheart_rpe.lef
 	@failed=0; \
+	$(MAKE) eco-frozen-check || failed=$$((failed + 1)); \
 	$(MAKE) eco-trunk-report || failed=$$((failed + 1)); \
 	$(MAKE) eco-scan-sim || failed=$$((failed + 1)); \
 	$(MAKE) eco-four-state || failed=$$((failed + 1)); \
@@ -162,3 +172,25 @@ signoff-eco: $(ECO_FINISH_BUILD)/6_final.gds $(ECO_FINISH_BUILD)/views/oxheart_r
 	$(ECO_FINISH_SIGNOFF_RUN) || failed=$$((failed + 1)); \
 	$(MAKE) eco-wrap-latency || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "signoff-eco: $$failed steps failed"; exit 1; fi
+
+# the README's picture of the ECO's layout with its new cells marked, committed from the release run
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_FINISH_BUILD)/6_final.odb flow/scripts/eco_layout_image.py
+	cd flow/scripts && $(BACKEND_PYTHON) eco_layout_image.py $(abspath $(ECO_BASE)/6_final.def) \
+	  $(abspath $(ECO_FINISH_BUILD)/6_final.def) $(abspath runs/layout_eco.png)
+
+# The frozen table's exceptions, the release 1.0 cells that the patch sweeps and its new registers, are
+# generated from the patch's reports; the committed copy must match the patch that the ECO makes.
+ECO_FROZEN_LIST := signoff/oxheart_rpe-forced_switch.frozen.toml
+
+.PHONY: eco-frozen-list eco-frozen-check
+$(ECO_FINISH_BUILD)/frozen.toml: $(ECO_FINISH_BUILD)/eco_1_patch.odb flow/scripts/eco_frozen.py
+	python3 flow/scripts/eco_frozen.py --removed $(ECO_FINISH_BUILD)/reports/eco_patch_removed.txt \
+	  --plan $(ECO_FINISH_BUILD)/eco_cones.json --out $@
+
+eco-frozen-list: $(ECO_FINISH_BUILD)/frozen.toml
+	cp $< $(ECO_FROZEN_LIST)
+
+eco-frozen-check: $(ECO_FINISH_BUILD)/frozen.toml
+	@cmp -s $< $(ECO_FROZEN_LIST) || { echo "eco frozen: $(ECO_FROZEN_LIST) does not match the patch; run make eco-frozen-list"; exit 1; }
+	@echo "eco frozen: $(ECO_FROZEN_LIST) matches the patch"

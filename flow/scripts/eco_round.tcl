@@ -146,7 +146,7 @@ if {$failing == 0} {
   exit
 }
 
-# start cells, with their places, masters and pin counts
+# cells at the round's start, with their places, masters and pin counts
 set block [ord::get_db_block]
 set places {}
 set masters {}
@@ -154,6 +154,22 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Release 1.0's cells keep their places. The patch's cells and those of earlier rounds are not held, so
+# that a resized one can be legalized elsewhere (the patch's copy of the core reset gate drove 26 loads
+# and could not grow in place).
+set frozen {}
+set listing [open $::env(FLOW_BASE_CELLS)]
+foreach name [split [string trim [read $listing]] "\n"] {
+  if {[dict exists $places $name]} {
+    dict set frozen $name 1
+  }
+}
+close $listing
+if {![dict size $frozen]} {
+  error "eco $round: no cell of $::env(FLOW_BASE_CELLS) is in the database"
+}
+puts "eco $round: [dict size $frozen] of [dict size $places] cells are release 1.0's and keep their places"
 set pin_counts {}
 foreach net [$block getNets] {
   dict set pin_counts [$net getName] [llength [$net getITerms]]
@@ -203,9 +219,10 @@ proc split_far {net far source master} {
   return $buffer
 }
 
-# Every start cell keeps its place, so a resized cell keeps its origin. One that then overlaps another
-# start cell, a macro's halo or the core's edge gets its old master back, because the legalizer would
-# otherwise move it. Cells are found by row and by 2 um of x.
+# A resized cell of release 1.0 keeps its origin. One that then overlaps another of release 1.0's cells, a
+# macro's halo or the core's edge gets its old master back, because the legalizer would otherwise move it.
+# The ECO's own cells give way in legalization, so they are not obstacles. Cells are found by row and by
+# 2 um of x.
 set dbu [$block getDbUnitsPerMicron]
 set bucket_width [expr {2 * $dbu}]
 set row_pitch [expr {round($row_height * $dbu)}]
@@ -228,7 +245,7 @@ foreach inst [$block getInsts] {
     set zone [odb::new_Rect [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     add_to_buckets [list zone $zone] $zone
-  } else {
+  } elseif {[dict exists $frozen [$inst getName]]} {
     add_to_buckets [list inst $inst] $box
   }
 }
@@ -238,7 +255,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# what a start cell overlaps at its present size, or nothing
+# what a cell of release 1.0 overlaps at its present size, or nothing
 proc misfit {inst} {
   global buckets bucket_width row_pitch
   set box [$inst getBBox]
@@ -266,15 +283,15 @@ proc misfit {inst} {
   return ""
 }
 
-# Resized start cells are indexed at their new size first, so that two neighbours that both grew are
-# seen to meet.
+# Resized cells are indexed at their new size first, so that two neighbours that both grew are seen to
+# meet.
 set resized_count 0
 proc revert_misfits {} {
-  global masters resized_count round
+  global frozen masters resized_count round
   set resized {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $frozen $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
       add_to_buckets [list inst $inst] [$inst getBBox]
       lappend resized $inst
     }
@@ -395,7 +412,7 @@ if {$round eq "clock"} {
         if {$master eq "NULL" || ![$inst swapMaster $master]} {
           continue
         }
-        if {[misfit $inst] eq ""} {
+        if {![dict exists $frozen [$inst getName]] || [misfit $inst] eq ""} {
           set raised $candidate
           break
         }
@@ -459,25 +476,25 @@ if {$round eq "clock"} {
   }
 }
 
-# removed start cells
+# release 1.0's cells removed
 set removed {}
-dict for {name place} $places {
+dict for {name place} $frozen {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
   }
 }
 if {[llength $removed]} {
-  error "eco $round: the repair removed [llength $removed] start cells ([join [lrange $removed 0 9] {, }])"
+  error "eco $round: the repair removed [llength $removed] of release 1.0's cells ([join [lrange $removed 0 9] {, }])"
 }
 
 # A resize that does not fit in place is taken back.
 set reverted [revert_misfits]
-puts "eco $round: $resized_count start cells resized, [llength $reverted] of them given their old master back"
+puts "eco $round: $resized_count of release 1.0's cells resized, [llength $reverted] of them given their old master back"
 
-# Only new cells move in legalization: every start cell is locked, and placed again after it.
+# Only the ECO's cells move in legalization: release 1.0's are locked, and placed again after it.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -492,21 +509,22 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} {
     incr added
-  } elseif {[dict get $places $name] ne [$inst getLocation]} {
+  } elseif {[dict exists $frozen $name] && [dict get $places $name] ne [$inst getLocation]} {
     lappend moved $name
   }
 }
 if {[llength $moved]} {
-  error "eco $round: legalization moved [llength $moved] start cells ([join [lrange $moved 0 9] {, }])"
+  error "eco $round: legalization moved [llength $moved] of release 1.0's cells ([join [lrange $moved 0 9] {, }])"
 }
-puts "eco $round: $added cells added, no start cell moved"
+puts "eco $round: $added cells added, none of release 1.0's moved"
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $places $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set rerouted [[$iterm getNet] getName] 1
