@@ -289,8 +289,10 @@ was fixed in the documents.
      - ``test=forced_switch`` (force_cfg_reset, force_core_reset)
 
 The scenarios named above are those of the Protection chapter's testbench
-scenarios, and ``test=forced_switch`` has not yet been run, on the RTL or on
-a netlist. The reference model's tests pass.
+scenarios. ``test=forced_switch`` passes on the patched RTL and, in run 22's
+sign-off, on the resynthesized and the ECO's final netlist from four starts
+each, and each of its checks was seen to fail on a copy of the RTL with the
+matching fault. The reference model's tests pass.
 ``test_control_reset_during_holdoff`` and ``test_short_force_wtr_zero`` were
 each seen to fail on a copy of the model with the faulty rule, a running
 hold-off ended by the reset value 0 of ``HOLDOFF`` and a guard that ignores

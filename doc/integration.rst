@@ -598,6 +598,27 @@ flop and ``scan_en``, so it is low whenever ``scan_en`` is low. The shift
 constraints assume that the tester holds every reset pin high while it
 shifts.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a forced switch per span for maintenance. Software sets
+``CONTROL.force_e`` (bit 8) or ``CONTROL.force_w`` (bit 9) to switch that
+span as on a signal fail, without the hold-off, and clears it to release the
+span through the wait-to-restore. Both bits reset to 0 and are written with
+byte strobe 1. Software written for release 1.0 that writes CONTROL with
+strobe 1 and bits 9:8 at zero clears any force. The interface chapter gives
+the outcome wherever the force meets a signal fail, a disable or a reset,
+and software should read ``PSM_STATUS`` before it forces a span, since a
+force while the other span is switched cuts the node off.
+
+The change is an ECO on release 1.0's routed database. Its ports, pins, pin
+order, outline, placement and clock tree are those of release 1.0, except
+for the two new flops on the existing clk_cfg leaves, as the ECO's sign-off
+checks (the ``frozen`` check). The LEF is therefore unchanged in pins and
+outline. The Liberty, netlist, SPEF and SDC views are written again from the
+ECO's database, and their timing differs from release 1.0's where the ECO's
+cells lie.
+
 Integrator's tasks
 ------------------
 

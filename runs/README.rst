@@ -31,6 +31,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 17     ``c9caf14``  final      +10.35    0.0       -3.9    0         0      10,783
 18     ``d97c938``  final      +15.07    0.0       +3.8    0         0      10,784
 20     ``d89def5``  final      +15.07    0.0       +3.8    0         0      10,784
+21     ``d89def5``  final      +15.07    0.0       +3.8    0         0      10,784
+22     ``3831826``  ECO final  +4.29     0.0       +4.01   0         0      10,801
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -87,3 +89,12 @@ Records:
   sign-off's, their area sign-off's cell area plus the macros.
 - ``release_1.rst``: release 1.0, run 20 on run 18's database from the
   release commit, with ``release_1_verdict.txt``.
+- ``flow_21.rst``: run 21, release 1.0 rebuilt by ``make signoff`` from a
+  clean checkout of ``d89def5`` with an empty build folder, with
+  ``flow_21_verdict.txt``.
+- ``eco_1.rst``: run 22, the forced switch ECO (release 1.1) on run 21's
+  database, its estimate and goals, the setup round that could not grow the
+  patch's cells, the frozen list, and the figures before and after, with
+  ``eco_1_verdict.txt``, ``trunk_report_22.rst`` and ``layout_eco.png``. Its
+  slack and hold are sign-off's, its area sign-off's cell area plus the
+  macros.

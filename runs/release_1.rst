@@ -80,7 +80,9 @@ Failed or unchecked
   not limit and the macro's Liberty accepts.
 - Hold at FF is met by 3.8 ps. The flow's ECO judged the input ports against
   a reference register picked before the parasitics were read (11.5 ps more
-  kindly than sign-off in run 17); the fix came after the release
-  (``88d2e54``) and has not been through a whole run.
+  kindly than sign-off in run 17). A fix to the flow's ECO came after the
+  release (``88d2e54``) and was taken out again (``7de2d66``), so that the
+  flow rebuilds release 1.0's database as it was built; release 1.1's ECO
+  rounds read the parasitics first.
 - Run 20's views are written again from run 18's database; the committed
   files hold no view, netlist, SPEF or GDS.

@@ -15,26 +15,29 @@ clock gating. The chip carries six instances.
 cells and fill light blue, scan flops and clock gates dark blue, macros grey,
 channel keep-outs hatched, pins red).*
 
-**Status: release 1.0 is commit `d89def5`, signed off. Release 1.1 (the forced switch, an ECO on release 1.0's database) is in progress.**
-`signoff run --release` on run 20 ended `SIGNOFF PASS` (29 checks passed, in
-the func and shift modes at SS, TT and FF), as did run 20's `make signoff`
-from a clean checkout of the release commit. Its trunk report met every
-target, and the final netlist's wrap latency is 7 cycles. The block is one flat level, so this flat timing is the sign-off
-timing itself. **RTL freeze** is at commit `60f7958` (the RTL has not changed
-since), with the outline 156.978 um wide by 143.100 um high, 22,464 um2.
+**Status: release 1.0 is commit `d89def5`, signed off. Release 1.1, the
+forced switch made as an ECO on release 1.0's routed database, is specified,
+reviewed, model-checked, tested and built, but not released: its release run
+from a clean checkout has not been made.**
+
+Release 1.0: `signoff run --release` on run 20 ended `SIGNOFF PASS` (29
+checks passed, in the func and shift modes at SS, TT and FF), as did run
+20's `make signoff` from a clean checkout of the release commit. Run 21,
+`make signoff` from a clean checkout of `d89def5` with an empty build folder,
+ended `SIGNOFF PASS` with run 18's figures, so the release rebuilds from its
+own checkout alone (`runs/flow_21.rst`). The trunk report met every target,
+and the final netlist's wrap latency is 7 cycles. The block is one flat
+level, so this flat timing is the sign-off timing itself. **RTL freeze** is
+at commit `60f7958` (`rtl/` has not changed since; release 1.1's RTL change
+is a patch), with the outline 156.978 um wide by 143.100 um high, 22,464 um2.
 
 Run 18 is `make signoff` from a clean checkout of `d97c938` whose build
-folder was seeded with run 17's through the route stage (each stage's inputs
-are compared by content, so the ECO and everything after it ran again). Its
-`signoff run` ended `SIGNOFF OPEN` with 28 checks passing and only the record
-open, since `runs/signoff.csv` still held run 1's figures. `signoff run
+folder was seeded with run 17's through the route stage. `signoff run
 --record` on run 18's build wrote the record, and the pending list was
-emptied (`d89def5`, the release commit). Run 20 is `make signoff` from a clean
-checkout of `d89def5` on a copy of run 18's build (the views, the trunk
-report, the feed check, the simulations of the final netlist and the whole
-sign-off ran again), with `signoff run --release` beside it. The figures
-below are run 18's, which run 20 judged again on the same database; the
-release record is `runs/release_1.rst`.
+emptied (`d89def5`, the release commit). Run 20 is `make signoff` from a
+clean checkout of `d89def5` on a copy of run 18's build, with `signoff run
+--release` beside it. The figures in the first table are run 18's, which
+runs 20 and 21 gave again; the release record is `runs/release_1.rst`.
 
 ## Targets and results
 
@@ -69,9 +72,53 @@ power grid's diagnosis and fixes are in `runs/grid_1.rst`.
 The run table and the record of each run that decided something are in
 [runs/](runs/README.rst).
 
+## Release 1.1: the forced switch
+
+`CONTROL` bits 8 (`force_e`) and 9 (`force_w`) switch a span from software,
+as on its own signal fail but without the hold-off, so that a fibre can be
+worked on without being pulled (`doc/interface.rst`, `doc/protection.rst`).
+Release 1.0's `rtl/`, `tb/` and flow scripts are unchanged. The RTL and
+bench change is `eco/forced_switch.patch`, which make applies to a copy in
+`build/eco/src`, and the ECO is a chain of make targets on a copy of release
+1.0's final database: resynthesis of the patched copy with the frozen
+settings, the changed registers' fan-in cones copied in by register name
+with the dead gates swept, the new flops stitched into a clk_cfg chain and
+hung on existing control leaves, placement with release 1.0's cells held,
+incremental routing, timing rounds that read the parasitics before the
+constraints, then fill, GDS and views. Its sign-off configuration is
+`signoff/oxheart_rpe-forced_switch.toml`, with a frozen table against release
+1.0's final database and its own goals.
+
+![ECO layout](runs/layout_eco.png)
+
+*Run 22's ECO layout, with the 480 cells that the ECO added marked in red
+(`make eco-layout-picture`); release 1.0's cells light blue, macros grey.*
+
+Run 22 is the ECO's trial on run 21's database (`runs/eco_1.rst`), whose
+sign-off ended `SIGNOFF PASS` (29 checks). Its figures beside release
+1.0's:
+
+| figure | release 1.0 (run 18) | release 1.1 trial (run 22) |
+|---|---|---|
+| setup, worst (func, SS) | +15.07 ps | +4.29 ps (`rst_cfg_n` to the clk_cfg reset synchronizer) |
+| hold, worst (FF) | +3.80 ps | +4.01 ps |
+| static IR drop VDD / VSS | 1.64% / 1.70% | 1.64% / 1.70% |
+| power, test=workload at SS | 121.65 mW | 121.71 mW |
+| cell area | 7,974.7 um2 | 7,991.7 um2 |
+| clk_core insertion / skew (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps |
+| wrap latency, RTL bench and final netlist | 7 | 7 (signal fail and the force) |
+| cells added / removed / resized / moved | n/a | 480 / 271 / 26 / 0 |
+| nets rerouted | n/a | 1,251 |
+
+The ECO's goals were set before it ran, at twice the estimate that `make
+eco-estimate` gives from the patch's synthesized cones (449 cells added and
+740 nets rerouted, so at most 898 and 1,480), with no release 1.0 cell moved.
+The frozen table's exceptions, the 271 cells that the patch sweeps and the
+two new flops, are generated from the patch (`make eco-frozen-list`).
+
 ## What is closed and what is open
 
-Closed:
+Closed (release 1.0):
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/protection.rst`),
   and the design review table (`doc/design_review.rst`) with the test or run
@@ -98,7 +145,7 @@ Closed:
 - Setup (+15.1 ps) and hold (+3.8 ps) in both modes at every corner, in run 18.
   Run 16's hold miss on `scan_in[5]` (-3.9 ps at FF) is not seen in run 18;
   its cause, the register that the input budgets count from, is traced in
-  `runs/flow_17.rst`, and the flow's fix is not yet in a whole run (below).
+  `runs/flow_17.rst`.
 - Clock pin slew: the ECO's clock round gives a leaf's far flops a copy of
   the leaf buffer (run 16's `u_control_port_e.splice_open_reg` had 91.3 ps at
   TT over 77 um of leaf wire).
@@ -113,33 +160,75 @@ Closed:
 - Integration notes for the chip team (`doc/integration.rst`).
 - RTL freeze at `60f7958`, outline 156.978 x 143.100 um (22,464 um2).
 - The record (`runs/signoff.csv`), written by `--record` from run 18.
+- Run 21: release 1.0 rebuilt by `make signoff` from a clean checkout of
+  `d89def5` with an empty build folder, `SIGNOFF PASS` with run 18's figures.
+
+Closed (release 1.1, the forced switch):
+
+- The change specified (`doc/interface.rst`, `doc/protection.rst`), reviewed
+  by a reviewer who had no part in it (five faults, rows F1 to F5 in
+  `doc/design_review.rst`, each fixed in the documents with its scenario),
+  model-checked (`make model`: both Murphi models take the force as an input;
+  no counterexample), and in the reference model with its tests.
+- The patch (`eco/forced_switch.patch`): RTL and bench, with the run
+  `test=forced_switch` (17 scenarios; each check seen failing on a broken RTL
+  copy) and `test=slip` in place of `slip_fast` and `slip_slow`, since the
+  sign-off tool allows twelve runs. CI runs the patched copy's bench and
+  coverage, and mutants drawn only in the four modules that the patch changes
+  (28 of 30 and 19 of 20 caught).
+- The ECO as make targets on release 1.0's database, with its own sign-off
+  configuration, frozen table and goals. On run 22's database its sign-off
+  with `--record` ended `SIGNOFF PASS` (29 checks, func and shift at SS, TT
+  and FF) and wrote the ECO's record; the trunk report met every target; the
+  scan shift, four-state, floorplan, views and frozen-list checks passed; and
+  the netlist wrap latency is 7 cycles for signal fail and for the force
+  (`runs/eco_1.rst`).
 
 Open, and weaknesses found:
 
-- Nothing that sign-off judges is open: `signoff/pending` is empty.
-- The flow's own timing sessions read the constraints before the
-  parasitics, so the register that the input budgets count from is picked
-  without wires, while sign-off picks it with them: in run 17 the ECO timed
-  every input port 11.5 ps more kindly at FF than sign-off did, which is how
-  run 16 and 17 missed hold by 3.9 ps on `scan_in[5]`. Run 18 passed, with
-  3.8 ps of hold left at FF, because its own pick differed. The ECO reads the
-  parasitics first from the commit after the release; that commit has not
-  been through a whole run (run 19, with it, was stopped in its first ECO
-  round to give the release runs the cores). The repairs after the tree and
-  the flow's stage reports (`repair.tcl`, `report.tcl`) still read the
-  constraints first; changing them reruns the flow from the tree.
+- Release 1.1 is not released: the one `make signoff` from a clean checkout
+  with an empty build folder, with `signoff run
+  signoff/oxheart_rpe-forced_switch.toml --release` on its build, has not
+  been made. Run 22 ran the ECO's stages one by one while their scripts were
+  written.
+- The ECO copies each changed register's cone whole and shares no gate with
+  release 1.0's surviving logic: 446 gates where a hand-made patch needs far
+  fewer, and copies of the core and control reset gates on the reset input
+  buffers, which take the worst setup from +15.1 ps to +4.3 ps (on `rst_cfg_n`
+  to the clk_cfg reset synchronizer).
+- The detailed router rewires about 160 nets that the ECO did not touch,
+  two clock leaves among them (wires only; the frozen clock tree check
+  compares cells, places and sinks).
+- The frozen flow's repairs after the tree and its stage reports
+  (`repair.tcl`, `report.tcl`) read the constraints before the parasitics, so
+  the register that the input budgets count from is picked without wires,
+  while sign-off picks it with them (run 17's ECO timed every input port
+  11.5 ps more kindly at FF than sign-off). The ECO's own rounds read the
+  parasitics first; release 1.0's flow stays as it was built, and the
+  parasitics-first change of `88d2e54` was taken out of it (`7de2d66`).
 - The macros' clock pins carry 55 to 89 ps of slew at TT (the trunk report's
   worst clock pin slew, 88.8 ps, is a macro's `rclk`). Sign-off limits only
   the registers' clock pins, and the macros' Liberty limits pass; the wire
   from each macro's balance buffer to its pin is long and was not buffered.
-- Two mutants survive, and no test can catch them: a reset term of the
-  loopback gate enable (the loopback region has no register with a reset, and
-  every looped lane is reloaded at least three edges after its gate opens),
-  and the one-edge lag of the restart hold copy on the AXI outputs (the
-  interface allows either edge).
+- Two mutants survive in release 1.0's draw, and no test can catch them: a
+  reset term of the loopback gate enable (the loopback region has no register
+  with a reset, and every looped lane is reloaded at least three edges after
+  its gate opens), and the one-edge lag of the restart hold copy on the AXI
+  outputs (the interface allows either edge). The draw in the changed modules
+  leaves three: the same loopback reset term, clk_cfg inverted on port w's
+  receive-reset synchronizer (half a clk_cfg cycle on a status whose latency
+  the specification leaves free), and one bit of the loopback hold count
+  inverted while idle (extra clock edges on registers that are unused then).
+- The forced switch fault of a force not gated to 0 during a control reset
+  is not caught by the bench: its only effect is one cycle of WAIT inside
+  the reset, which no port shows.
 - DRC ran on 48 of the die's 240 windows, the tool's sample; 46,419 markers in
   17 rules that stock blocks break too are not judged by the tool.
-- Hold at the fast corner is +3.8 ps in run 18, the least margin of any check.
+- Hold at the fast corner is +3.8 ps in run 18 and +4.0 ps in run 22, the
+  least margin of any check.
+- The duplicates tool pairs the ECO's round script with the frozen `eco.tcl`
+  and the ECO's stream rule with `mk/backend.mk`'s; the frozen files may not
+  change, so the shared code cannot be moved out of them.
 - The build machine was replaced after run 16, and run 16's build and logs
   were lost; its figures in `runs/flow_13.rst` were taken from its log before
   that, and run 17 repeated it exactly.
@@ -155,8 +244,12 @@ the reference model's self-test, the flow through placement with its checks
 and the feed-point check (`make flow-ci`), `signoff run --only
 bench,placement,goals` on the placed database (the goals need the bench's
 figures and the die area), `signoff run --early` on the placed database, and
-the floorplan and scan check (`flow/scripts/check_floorplan.py`). Other
-targets:
+the floorplan and scan check (`flow/scripts/check_floorplan.py`). For
+release 1.1 it applies the patch (`make eco-source`) and runs `signoff run
+signoff/oxheart_rpe-forced_switch.toml --only lock,design,bench,coverage` on
+the patched copy and `signoff run
+signoff/oxheart_rpe-forced_switch-changed.toml --only mutants`, which draws
+mutants only in the modules that the patch changes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -170,12 +263,17 @@ targets:
 | `make feed-points` | writes `signoff/oxheart_rpe.feed.toml`, the supplies' feed points, from the grid (`make feed-check` compares) |
 | `make grid-drop` | static drop estimate of the placed grid, for grid design ahead of routing |
 | `make wrap-latency` | the worst wrap latency that the final netlist's gate-level runs printed in the last sign-off |
-| `make signoff` | everything to GDS and views, the trunk report, the feed check, the scan shift and four-state simulations of the final netlist, the floorplan check of the placed and final layout, the views check, the whole `signoff run`, and the netlist wrap latency |
+| `make eco-source eco-synth eco-estimate` | the patched copy, its synthesis with the frozen settings, and the ECO's estimate from the changed cones |
+| `make eco-patch eco-route eco-rounds eco-finish eco-views` | the ECO's stages on a copy of release 1.0's final database, each rerun only when its inputs' content changes |
+| `make eco-frozen-list` | writes the frozen table's exceptions from the patch (`make eco-frozen-check` compares) |
+| `make eco-layout-picture` | the ECO's layout picture with its new cells marked |
+| `make signoff-eco` | the ECO's layout and views, its frozen-list check, trunk report, scan shift, four-state, floorplan and views checks, its whole `signoff run`, and its netlist wrap latency for signal fail and the force |
+| `make signoff` | everything to GDS and views, the trunk report, the feed check, the scan shift and four-state simulations of the final netlist, the floorplan check of the placed and final layout, the views check, the whole `signoff run`, and the netlist wrap latency; then `make signoff-eco` |
 
 Build outputs go to `build/`. The backend's thread count is pinned by
 `BACKEND_THREADS` (8 unless given); runs 15 to 20 used 7, and release 1.0
 is rebuilt with `make signoff BACKEND_THREADS=7` from a clean checkout of
-`d89def5`.
+`d89def5`. The ECO's sessions take `ECO_THREADS` (4 unless given).
 
 ## Tools
 
