@@ -57,6 +57,11 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/synth.inputs
 # the base database, counted there without writing it; the patch must then give the same figures.
 eco-estimate: $(ECO_FLOW)/reports/eco_estimate.json
 
+# files that the frozen flow writes beside its databases
+$(ECO_BASE)/scan_chains.json: $(ECO_BASE)/4_place.odb ;
+$(ECO_BASE)/6_final.def: $(ECO_BASE)/6_final.odb ;
+$(ECO_FLOW)/scan_chains.json: $(ECO_FLOW)/eco_1_patch.odb ;
+
 $(ECO_FLOW)/cones.inputs: $(ECO_BASE)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_BASE)/scan_chains.json flow/scripts/eco_cones.py FORCE
 	$(eco_stamp)
 

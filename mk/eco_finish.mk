@@ -133,6 +133,9 @@ eco-trunk-report: $(ECO_FINISH_BUILD)/reports/final_func_TT_clocks.json flow/scr
 	$(BACKEND_PYTHON) flow/scripts/trunk_report.py $(addprefix $(ECO_FINISH_BUILD)/reports/final_func_,SS_clocks.json \
 	  FF_clocks.json TT_clocks.json) --out $(ECO_FINISH_BUILD)/reports/trunk_report.rst
 
+# written beside the final database by the frozen finish script
+$(ECO_FINISH_BUILD)/6_final.v $(ECO_FINISH_BUILD)/6_final.def: $(ECO_FINISH_BUILD)/6_final.odb ;
+
 # the project's checks on the ECO's layout; the DFT runs take the patched design's files and keep their
 # results apart from release 1.0's
 eco-scan-sim: $(ECO_FINISH_BUILD)/6_final.odb
