@@ -228,7 +228,13 @@ Open, and weaknesses found:
   least margin of any check.
 - The duplicates tool pairs the ECO's round script with the frozen `eco.tcl`
   and the ECO's stream rule with `mk/backend.mk`'s; the frozen files may not
-  change, so the shared code cannot be moved out of them.
+  change, so the shared code cannot be moved out of them. It also finds short
+  repeats inside the new ECO scripts and the reference model's tests.
+- The slew round that the ECO took over from the frozen `eco.tcl` had two
+  faults, a driver "raised" to a stale size from the previous net and edits
+  of cells marked do-not-touch. Both are mended in the ECO's round script and
+  stay in the frozen `eco.tcl`; whether they acted in release 1.0's runs was
+  not traced.
 - The build machine was replaced after run 16, and run 16's build and logs
   were lost; its figures in `runs/flow_13.rst` were taken from its log before
   that, and run 17 repeated it exactly.
