@@ -615,7 +615,8 @@ The change is an ECO on release 1.0's routed database. Its ports, pins, pin
 order, outline, placement and clock tree are those of release 1.0, except
 for the two new flops on the existing clk_cfg leaves, as the ECO's sign-off
 checks (the ``frozen`` check). The LEF is therefore unchanged in pins and
-outline. The Liberty, netlist, SPEF and SDC views are written again from the
+outline; in release 1.1's release run (run 23) the ECO's LEF was byte-equal
+to release 1.0's. The Liberty, netlist, SPEF and SDC views are written again from the
 ECO's database, and their timing differs from release 1.0's where the ECO's
 cells lie.
 

@@ -33,6 +33,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 20     ``d89def5``  final      +15.07    0.0       +3.8    0         0      10,784
 21     ``d89def5``  final      +15.07    0.0       +3.8    0         0      10,784
 22     ``3831826``  ECO final  +4.29     0.0       +4.01   0         0      10,801
+23     ``83603f9``  final      +15.07    0.0       +3.8    0         0      10,784
+23     ``83603f9``  ECO final  +4.29     0.0       +4.01   0         0      10,801
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -98,3 +100,10 @@ Records:
   ``eco_1_verdict.txt``, ``trunk_report_22.rst`` and ``layout_eco.png``. Its
   slack and hold are sign-off's, its area sign-off's cell area plus the
   macros.
+- ``release_1_1.rst``: release 1.1, run 23, ``make signoff`` from a clean
+  checkout of ``83603f9`` with an empty build folder (release 1.0 rebuilt,
+  then the ECO) and ``signoff run --release`` on the ECO's configuration,
+  with ``release_1_1_verdict.txt``. Its two rows are release 1.0's database
+  and the ECO's; slack and hold are sign-off's, area sign-off's cell area plus
+  the macros. The ECO's trunk report and layout equal run 22's
+  (``trunk_report_22.rst``, ``layout_eco.png``).

@@ -15,10 +15,14 @@ clock gating. The chip carries six instances.
 cells and fill light blue, scan flops and clock gates dark blue, macros grey,
 channel keep-outs hatched, pins red).*
 
-**Status: release 1.0 is commit `d89def5`, signed off. Release 1.1, the
-forced switch made as an ECO on release 1.0's routed database, is specified,
-reviewed, model-checked, tested and built, but not released: its release run
-from a clean checkout has not been made.**
+**Status: release 1.1 is commit `83603f9`, signed off: the forced switch,
+made as an ECO on release 1.0's routed database. Run 23, `make signoff` from
+a clean checkout of `83603f9` with an empty build folder, rebuilt release
+1.0 and applied the ECO, and both sign-offs ended `SIGNOFF PASS`, as did
+`signoff run signoff/oxheart_rpe-forced_switch.toml --release` on that build
+(`runs/release_1_1.rst`). Release 1.0 is commit `d89def5`. The figures of
+this README come from run 23 unless a row names another run; commits after
+`83603f9` change only this README and the records under `runs/`.**
 
 Release 1.0: `signoff run --release` on run 20 ended `SIGNOFF PASS` (29
 checks passed, in the func and shift modes at SS, TT and FF), as did run
@@ -37,7 +41,7 @@ folder was seeded with run 17's through the route stage. `signoff run
 emptied (`d89def5`, the release commit). Run 20 is `make signoff` from a
 clean checkout of `d89def5` on a copy of run 18's build, with `signoff run
 --release` beside it. The figures in the first table are run 18's, which
-runs 20 and 21 gave again; the release record is `runs/release_1.rst`.
+runs 20, 21 and 23 gave again; the release record is `runs/release_1.rst`.
 
 ## Targets and results
 
@@ -91,24 +95,44 @@ constraints, then fill, GDS and views. Its sign-off configuration is
 
 ![ECO layout](runs/layout_eco.png)
 
-*Run 22's ECO layout, with the 480 cells that the ECO added marked in red
-(`make eco-layout-picture`); release 1.0's cells light blue, macros grey.*
+*The ECO's layout (run 22's database, which run 23 rebuilt byte for byte),
+with the 480 cells that the ECO added marked in red (`make
+eco-layout-picture`); release 1.0's cells light blue, macros grey.*
 
-Run 22 is the ECO's trial on run 21's database (`runs/eco_1.rst`), whose
-sign-off ended `SIGNOFF PASS` (29 checks). Its figures beside release
-1.0's:
+Run 23 is release 1.1's release run (`runs/release_1_1.rst`, verdict lines
+in `runs/release_1_1_verdict.txt`): `make signoff BACKEND_THREADS=7
+SIGNOFF_CORES=8 ECO_THREADS=4` from a clean checkout of `83603f9` with an
+empty build folder (3 h 55 min, exit 0), then `signoff run
+signoff/oxheart_rpe-forced_switch.toml --release` on its build.
 
-| figure | release 1.0 (run 18) | release 1.1 trial (run 22) |
+| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) |
 |---|---|---|
+| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` |
+| throughput, at least 4 blocks per cycle | 4.000 | 4.000 |
+| wrap latency, at most 8 cycles, RTL bench | 7 | 7 |
+| wrap latency, at most 8 cycles, final netlist | 7 (signal fail) | 7 (signal fail and the force) |
 | setup, worst (func, SS) | +15.07 ps | +4.29 ps (`rst_cfg_n` to the clk_cfg reset synchronizer) |
 | hold, worst (FF) | +3.80 ps | +4.01 ps |
-| static IR drop VDD / VSS | 1.64% / 1.70% | 1.64% / 1.70% |
-| power, test=workload at SS | 121.65 mW | 121.71 mW |
+| slew, capacitance, fanout; register clock pin slew at TT | met; 25.7 ps | met; 25.7 ps |
+| insertion / skew, clk_core (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps |
+| trunk report | every target met | every target met |
+| static IR drop VDD / VSS, at most 3% | 1.64% / 1.70% | 1.64% / 1.70% |
+| die area, at most 22,464 um2 | 22,463.6 um2 | 22,463.6 um2 (outline and pins frozen) |
+| cells, at most 96,000 | 53,007 | 53,216 |
+| line / branch coverage, 90% | 98.6% / 95.9% | 98.6% / 96.1% |
+| mutants, all / control | 96.7% / 95.0% | 96.7% / 95.0% |
+| power, test=workload at SS (no limit) | 121.65 mW | 121.71 mW |
 | cell area | 7,974.7 um2 | 7,991.7 um2 |
-| clk_core insertion / skew (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps |
-| wrap latency, RTL bench and final netlist | 7 | 7 (signal fail and the force) |
 | cells added / removed / resized / moved | n/a | 480 / 271 / 26 / 0 |
 | nets rerouted | n/a | 1,251 |
+
+Release 1.0's database of run 23 is byte-equal to run 21's, and the ECO's
+database, DEF and netlist are byte-equal to run 22's, the ECO's trial, so
+the ECO's account of what failed and how it was fixed is `runs/eco_1.rst`.
+Before the ECO's timing rounds, the routed patch missed setup by 211.8 ps
+and hold by 17.6 ps; the hold round added 27 buffers and the setup round 4
+buffers and 26 resizes, which took setup to +4.1 ps in the round and +4.29
+ps at sign-off, and hold to +4.01 ps at FF.
 
 The ECO's goals were set before it ran, at twice the estimate that `make
 eco-estimate` gives from the patch's synthesized cones (449 cells added and
@@ -183,14 +207,21 @@ Closed (release 1.1, the forced switch):
   scan shift, four-state, floorplan, views and frozen-list checks passed; and
   the netlist wrap latency is 7 cycles for signal fail and for the force
   (`runs/eco_1.rst`).
+- Release 1.1's release run, run 23: `make signoff` from a clean checkout of
+  `83603f9` with an empty build folder rebuilt release 1.0's database byte
+  for byte (equal to run 21's; the GDS differs only in its header time
+  stamps), applied the ECO, and ended `SIGNOFF PASS` for release 1.0's
+  configuration (29 checks, lock included) and for the ECO's (30 checks,
+  frozen, goals and record included), in the func and shift modes at SS, TT
+  and FF; `signoff run signoff/oxheart_rpe-forced_switch.toml --release` on
+  its build ended `SIGNOFF PASS` (30). Every project script that `make
+  signoff` runs passed on both databases, the ECO's trunk report met every
+  target, and the netlist wrap latency is 7 cycles for signal fail and for
+  the force (`runs/release_1_1.rst`).
 
 Open, and weaknesses found:
 
-- Release 1.1 is not released: the one `make signoff` from a clean checkout
-  with an empty build folder, with `signoff run
-  signoff/oxheart_rpe-forced_switch.toml --release` on its build, has not
-  been made. Run 22 ran the ECO's stages one by one while their scripts were
-  written.
+- Nothing of issue 14 is open. The weaknesses below stay listed.
 - The ECO copies each changed register's cone whole and shares no gate with
   release 1.0's surviving logic: 446 gates where a hand-made patch needs far
   fewer, and copies of the core and control reset gates on the reset input
@@ -199,6 +230,12 @@ Open, and weaknesses found:
 - The detailed router rewires about 160 nets that the ECO did not touch,
   two clock leaves among them (wires only; the frozen clock tree check
   compares cells, places and sinks).
+- The ECO's hold and slew rounds load SS and FF in one session, where the
+  divided clk_cfg takes a latency mixed from both corners: they print a setup
+  miss of 34.4 ps at SS on `u_control_registers.axi_rdata[2]_reg` that the
+  setup round (SS alone, +4.1 ps) and sign-off (+4.29 ps) do not see. The
+  rounds repair setup only in the SS session, so the figure is printed and
+  not acted on, but the printed line is misleading.
 - The frozen flow's repairs after the tree and its stage reports
   (`repair.tcl`, `report.tcl`) read the constraints before the parasitics, so
   the register that the input budgets count from is picked without wires,
@@ -224,8 +261,8 @@ Open, and weaknesses found:
   the reset, which no port shows.
 - DRC ran on 48 of the die's 240 windows, the tool's sample; 46,419 markers in
   17 rules that stock blocks break too are not judged by the tool.
-- Hold at the fast corner is +3.8 ps in run 18 and +4.0 ps in run 22, the
-  least margin of any check.
+- Hold at the fast corner is +3.8 ps in release 1.0 and +4.0 ps in release
+  1.1 (run 23), the least margin of any check.
 - The duplicates tool pairs the ECO's round script with the frozen `eco.tcl`
   and the ECO's stream rule with `mk/backend.mk`'s; the frozen files may not
   change, so the shared code cannot be moved out of them. It also finds short
@@ -279,7 +316,9 @@ mutants only in the modules that the patch changes. Other targets:
 Build outputs go to `build/`. The backend's thread count is pinned by
 `BACKEND_THREADS` (8 unless given); runs 15 to 20 used 7, and release 1.0
 is rebuilt with `make signoff BACKEND_THREADS=7` from a clean checkout of
-`d89def5`. The ECO's sessions take `ECO_THREADS` (4 unless given).
+`d89def5`. The ECO's sessions take `ECO_THREADS` (4 unless given); release
+1.1 is rebuilt with `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8
+ECO_THREADS=4` from a clean checkout of `83603f9` (run 23).
 
 ## Tools
 
