@@ -6,13 +6,13 @@ SIGNOFF_CORES ?= 8
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all ci ci-function ci-goals ci-reference ci-early ci-floorplan ci-eco signoff
+.PHONY: all ci ci-function ci-goals ci-reference ci-early ci-floorplan signoff
 
 all: place
 
 # landing checks: lock, design, coverage and mutants, then the flow through placement,
 # the bench with the goals, the early sign-off on the placed database and the floorplan check
-ci: ci-function ci-reference flow-ci ci-goals ci-early ci-floorplan ci-eco
+ci: ci-function ci-reference flow-ci ci-goals ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
@@ -20,11 +20,6 @@ ci-function:
 # the goals take the bench's figures and the die area, which the placement check measures
 ci-goals: build/flow/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals -D database=build/flow/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-goals
-
-# release 1.1's patched copy: its bench and coverage, and mutants drawn in the modules that the patch changes
-ci-eco: eco-source
-	signoff run signoff/oxheart_rpe-forced_switch.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-eco
-	signoff run signoff/oxheart_rpe-forced_switch-changed.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-eco-mutants
 
 ci-reference:
 	python3 tests/test_reference.py
@@ -36,8 +31,7 @@ ci-floorplan: build/flow/4_place.odb
 	python3 flow/scripts/check_floorplan.py build/flow
 
 # the whole build to GDS and views, the project's own checks of the final
-# layout, then the sign-off; then release 1.1's ECO on that layout with its
-# own checks and sign-off; every step runs, and any failure fails the target
+# layout, then the sign-off; every step runs, and any failure fails the target
 signoff: build/flow/6_final.gds views trunk-report
 	@failed=0; \
 	$(MAKE) feed-check || failed=$$((failed + 1)); \
@@ -48,5 +42,4 @@ signoff: build/flow/6_final.gds views trunk-report
 	python3 flow/scripts/check_views.py build/flow/views || failed=$$((failed + 1)); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
 	$(MAKE) wrap-latency || failed=$$((failed + 1)); \
-	$(MAKE) signoff-eco || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi

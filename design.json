@@ -94,12 +94,12 @@
       "+test=steer",
       "+test=resets",
       "+test=calendar_switch",
-      "+test=slip_fast",
-      "+test=slip_slow",
+      "+test=slip",
       "+test=oam",
       "+test=stopped_clock",
       "+test=add_drop",
-      "+test=port_disable"
+      "+test=port_disable",
+      "+test=forced_switch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -128,6 +128,7 @@ module oxheart_rpe
   logic        axi_rvalid_slave;
   logic [1:0]  port_enable;
   logic        steer;
+  logic [1:0]  forced;
   logic        calendar_b;
   logic [3:0]  node_id;
   logic [5:0]  numerator;
@@ -318,6 +319,7 @@ module oxheart_rpe
     .axi_rready        (axi_rready),
     .port_enable       (port_enable),
     .steer             (steer),
+    .forced            (forced),
     .calendar_b        (calendar_b),
     .node_id           (node_id),
     .numerator         (numerator),
@@ -375,6 +377,8 @@ module oxheart_rpe
     .reset                  (core_reset),
     .sf_e                   (east_sf),
     .sf_w                   (west_sf),
+    .forced_e               (forced[PORT_EAST]),
+    .forced_w               (forced[PORT_WEST]),
     .aps_rx_e               (east_aps_rx),
     .aps_rx_w               (west_aps_rx),
     .aps_rx_valid_e         (east_aps_rx_valid),

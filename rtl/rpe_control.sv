@@ -24,6 +24,7 @@ module rpe_control (
 
   output logic [1:0]       port_enable,
   output logic             steer,
+  output logic [1:0]       forced,
   output logic             calendar_b,
   output logic [3:0]       node_id,
   output logic [5:0]       numerator,
@@ -165,6 +166,7 @@ module rpe_control (
   // settings
   logic [1:0]  port_enable_stored;
   logic        steer_stored;
+  logic [1:0]  forced_stored;
   logic        calendar_b_stored;
   logic [3:0]  node_id_stored;
   logic [5:0]  numerator_stored;
@@ -179,6 +181,7 @@ module rpe_control (
     if (reset) begin
       port_enable_stored <= '0;
       steer_stored <= 1'b0;
+      forced_stored <= '0;
       calendar_b_stored <= 1'b0;
       node_id_stored <= '0;
       numerator_stored <= 6'd25;
@@ -197,6 +200,9 @@ module rpe_control (
             steer_stored <= write_data[2];
             calendar_b_stored <= write_data[3];
             node_id_stored <= write_data[7:4];
+          end
+          if (write_strobe[1]) begin
+            forced_stored <= write_data[9:8];
           end
         end
         OFFSET_PACE: begin
@@ -239,6 +245,7 @@ module rpe_control (
   // its register
   assign port_enable = reset ? '0 : port_enable_stored;
   assign steer = reset ? 1'b0 : steer_stored;
+  assign forced = reset ? '0 : forced_stored;
   assign calendar_b = reset ? 1'b0 : calendar_b_stored;
   assign node_id = reset ? '0 : node_id_stored;
   assign numerator = reset ? 6'd25 : numerator_stored;
@@ -346,7 +353,7 @@ module rpe_control (
       register_response = RESPONSE_OKAY;
       case (read_address[7:2])
         OFFSET_ID: register_data = IDENTIFIER;
-        OFFSET_CONTROL: register_data[7:0] = {node_id_stored, calendar_b_stored, steer_stored, port_enable_stored};
+        OFFSET_CONTROL: register_data[9:0] = {forced_stored, node_id_stored, calendar_b_stored, steer_stored, port_enable_stored};
         OFFSET_PACE: register_data[13:0] = {denominator_stored, 2'b00, numerator_stored};
         OFFSET_HOLDOFF: register_data[15:0] = holdoff_stored;
         OFFSET_WTR: register_data[15:0] = wtr_stored;

@@ -4,6 +4,7 @@ module rpe_psm_span
   input  logic        clock,
   input  logic        reset,
   input  logic        signal_fail,
+  input  logic        forced,
   // the far end's source node and switched status are read by software only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] aps_received,
@@ -41,6 +42,11 @@ module rpe_psm_span
     wtr_zero <= (wtr == '0);
   end
 
+  // a forced switch is a signal fail without the hold-off
+  logic fail;
+
+  assign fail = signal_fail | forced;
+
   // received request
   logic [3:0] request_received;
   logic       received_nr;
@@ -59,14 +65,14 @@ module rpe_psm_span
   end
 
   // receive guard
-  // received aps is ignored until two ticks after signal fail clears, so that
+  // received aps is ignored until two ticks after signal fail and the force clear, so that
   // a mirror left over from before the failure is never acted on
   logic [1:0] guard_count;
   logic       trusted_nr;
   logic       trusted_request;
 
   always_ff @(posedge clock) begin
-    if (reset | signal_fail) begin
+    if (reset | fail) begin
       guard_count <= 2'd2;
     end else if (timer_tick && guard_count != '0) begin
       guard_count <= guard_count - 1'b1;
@@ -130,8 +136,8 @@ module rpe_psm_span
 
   always_comb begin
     case (state)
-      IDLE: state_if_fail = holdoff_zero ? SIGNAL_FAIL : HOLDOFF;
-      HOLDOFF: state_if_fail = holdoff_expire ? SIGNAL_FAIL : HOLDOFF;
+      IDLE: state_if_fail = (holdoff_zero | forced) ? SIGNAL_FAIL : HOLDOFF;
+      HOLDOFF: state_if_fail = (holdoff_expire | forced) ? SIGNAL_FAIL : HOLDOFF;
       default: state_if_fail = SIGNAL_FAIL;
     endcase
   end
@@ -145,7 +151,7 @@ module rpe_psm_span
     endcase
   end
 
-  assign state_next = signal_fail ? state_if_fail : state_if_clear;
+  assign state_next = fail ? state_if_fail : state_if_clear;
   assign switched_next = state_next[2];
 
   always_ff @(posedge clock) begin

@@ -36,6 +36,10 @@ module rpe_tb_axi_master (
   int writes = 0;
   int reads = 0;
 
+  // the edge that takes the later of a write's address and data
+  int write_taken_edge = 0;
+  int writes_taken = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 30) $display("ERROR %0t axi: %s", $realtime, message);
@@ -169,17 +173,27 @@ module rpe_tb_axi_master (
       if (response_hs && !(address_done && data_done)) begin
         fail($sformatf("write response to %03h before the write", write_address));
       end
+      if ((address_done || address_hs) && (data_done || data_hs) && !(address_done && data_done)) begin
+        write_taken_edge = edge_count + 1;
+        writes_taken++;
+      end
       if (response_hs) begin
         write_response = axi_bresp;
         last_write_edge = edge_count + 1;
       end
       after_sample();
+
+      // once taken, address and data are changed, as AXI allows, so that a
+      // slave that samples them again is seen
       if (address_hs) begin
         axi_awvalid = 1'b0;
+        axi_awaddr = ~write_address;
         address_done = 1'b1;
       end
       if (data_hs) begin
         axi_wvalid = 1'b0;
+        axi_wdata = ~write_data;
+        axi_wstrb = ~write_strobe;
         data_done = 1'b1;
       end
       if (!address_done && !axi_awvalid) begin
@@ -239,6 +253,7 @@ module rpe_tb_axi_master (
       after_sample();
       if (address_hs) begin
         axi_arvalid = 1'b0;
+        axi_araddr = ~read_address;
         address_done = 1'b1;
       end
       if (data_hs) begin
