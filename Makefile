@@ -10,9 +10,9 @@ include $(sort $(wildcard mk/*.mk))
 
 all: place
 
-# landing checks: lock, design, coverage and mutants, then the flow through placement,
+# landing checks: lock, design, coverage and mutants, the bench at the faster clk_core, then the flow through placement,
 # the bench with the goals, the early sign-off on the placed database and the floorplan check
-ci: ci-function ci-reference flow-ci ci-goals ci-early ci-floorplan
+ci: ci-function bench-fast ci-reference flow-ci ci-goals ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function

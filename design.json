@@ -88,18 +88,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=wrap_east",
-      "+test=wrap_west",
-      "+test=steer",
-      "+test=resets",
-      "+test=calendar_switch",
-      "+test=slip",
-      "+test=oam",
-      "+test=stopped_clock",
-      "+test=add_drop",
-      "+test=port_disable",
-      "+test=forced_switch"
+      "+test=workload +rx_period_ns=1.279872",
+      "+test=wrap_east +rx_period_ns=1.279872",
+      "+test=wrap_west +rx_period_ns=1.279872",
+      "+test=steer +rx_period_ns=1.279872",
+      "+test=resets +rx_period_ns=1.279872",
+      "+test=calendar_switch +rx_period_ns=1.279872",
+      "+test=slip +rx_period_ns=1.279872",
+      "+test=oam +rx_period_ns=1.279872",
+      "+test=stopped_clock +rx_period_ns=1.279872",
+      "+test=add_drop +rx_period_ns=1.279872",
+      "+test=port_disable +rx_period_ns=1.279872",
+      "+test=forced_switch +rx_period_ns=1.279872"
     ]
   },
   "spec": "doc/plan.rst",

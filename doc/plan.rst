@@ -972,6 +972,20 @@ the Protection chapter and this plan, against the reference model. The same
 runs are made on the RTL and on the final netlist. A run is selected by its
 name.
 
+Each clock runs at its own period. clk_core takes ``+period_ns`` and both
+receive clocks take ``+rx_period_ns``, which every run's plusargs give as the
+design description's 1.279872 ns, 100 ppm fast of the line rate, so every
+run except ``test=slip`` sees a free-running neighbour at the edge of its
+tolerance. ``test=slip`` sets its offsets from the line rate. A run without
+either period fails. The
+bench programs ``PACE`` before traffic with the ratio nearest the line rate of
+781.25 MHz (25/36 at 0.888889 ns, the reset value, and 25/40 at 0.8 ns), and
+fails if none comes within 10 ppm of it. Its pacer model, its waits and its
+expected counts follow the programmed ratio. ``make bench`` runs the twelve
+runs at 0.888889 ns and ``make bench-fast`` at 0.8 ns. Both fail unless every
+run passes, ``test=workload`` prints at least 4 blocks per cycle and every run
+that wraps prints a wrap latency of at most 8 cycles.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
@@ -1008,7 +1022,8 @@ name.
      - variant from the next paced cycle, calendar from the next position 0,
        the map write outcome
    * - ``test=slip``
-     - both receive clocks 100 ppm fast, then both 100 ppm slow
+     - both receive clocks 100 ppm fast of the line rate, then both 100 ppm
+       slow
      - overflow slips, then underflow slips counted, one calendar of idle
        through slots for each underflow slip, no BIP-8 error, no APS lost,
        no signal fail, the read pointer copy changing at most one bit per

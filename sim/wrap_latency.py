@@ -80,8 +80,9 @@ def main():
 
     figures = [worst for _, worst, _ in rows if worst is not None]
     printed = {name for name, worst, _ in rows if worst is not None}
+    # a required run is named by its first plusargs, such as test=wrap_east
     for name in args.require:
-        if name not in printed:
+        if not any(run == name or run.startswith(name + ",") for run in printed):
             problems.append(f"{name}: no wrap latency printed")
     if not figures:
         problems.append(f"no run in {log_dir} printed a wrap latency")

@@ -5,10 +5,16 @@ module oxheart_rpe_tb;
   timeprecision 1ps;
 
   // clocks
-  real core_period = 0.888889;
+  real core_period = 0.0;
+  real rx_period = 0.0;
   real rx_ppm [2] = '{0.0, 0.0};
   bit rx_stopped [2] = '{1'b0, 1'b0};
   int rx_last_core_edge [2] = '{0, 0};
+
+  // the ring's line rate is 781.25 MHz, which PACE must give from clk_core
+  localparam real LINE_PERIOD_NS = 1.28;
+  int pace_numerator = 25;
+  int pace_denominator = 36;
 
   // the pins are scalars, because the simulator misses an asynchronous
   // edge on an array element written with a variable index
@@ -16,15 +22,23 @@ module oxheart_rpe_tb;
   logic clk_rx_e = 1'b0;
   logic clk_rx_w = 1'b0;
 
-  // the receive clocks run at 36/25 of the clk_core period, so the ring is
-  // frequency-synchronized unless an offset is set
+  task automatic core_clock();
+    realtime next;
+    next = 0.0;
+    forever begin
+      next += core_period / 2.0;
+      #(next - $realtime);
+      clk_core = ~clk_core;
+    end
+  endtask
+
   task automatic receive_clock(int port, real phase);
     realtime next;
     logic level;
     next = phase;
     level = 1'b0;
     forever begin
-      next += core_period * 36.0 / 25.0 / (1.0 + rx_ppm[port] * 1.0e-6) / 2.0;
+      next += rx_period / (1.0 + rx_ppm[port] * 1.0e-6) / 2.0;
       #(next - $realtime);
       if (rx_stopped[port] && !level) begin
         wait (!rx_stopped[port]);
@@ -323,9 +337,13 @@ module oxheart_rpe_tb;
   int edge_zero = 0;
   bit control_busy = 1'b0;
 
-  // a received APS reaches the mirror within 33 cycles of its calendar
-  // start and the PSM acts two edges later; 45 leaves a margin
-  localparam int APS_REACH = 45;
+  // A received APS reaches the mirror at most about 16 receive and 7
+  // clk_core cycles after its calendar starts at the PCS (the calendar and
+  // two handshake rounds), and the PSM acts two edges later. aps_reach adds
+  // 12 cycles of margin, which makes 45 at 1.125 GHz. calendar_cycles is one
+  // transmit calendar at the programmed PACE.
+  int aps_reach = 45;
+  int calendar_cycles = 15;
 
   localparam int WATCHDOG_US = 300;
 
@@ -399,6 +417,22 @@ module oxheart_rpe_tb;
     function automatic logic [15:0] aps(logic [3:0] request, bit switched, int node);
       return {7'h0, switched, request, 4'(node)};
     endfunction
+
+    function automatic logic [31:0] pace_word(int numerator);
+      return {18'h0, 6'(pace_denominator), 2'b00, 6'(numerator)};
+    endfunction
+
+    // Software sets PACE for its clk_core before it enables the ports, and
+    // again after a control reset, which returns PACE to 25/36. An
+    // accumulator left above a smaller denominator fires in every cycle until
+    // it falls below it, so the ports stay off for 64 cycles.
+    task automatic program_pace();
+      if (pace_numerator == 25 && pace_denominator == 36) return;
+      reg_write(REG_PACE, pace_word(pace_numerator));
+      reg_expect(REG_PACE, pace_word(pace_numerator));
+      u_board.track.new_ratio(pace_numerator, pace_denominator);
+      cycles(64);
+    endtask
 
     function automatic int protection(logic [31:0] value);
       return value[2] ? VARIANT_STEERED : VARIANT_WRAPPED;
@@ -586,7 +620,7 @@ module oxheart_rpe_tb;
       for (int span = 0; span < 2; span++) begin
         if (!spans[span]) continue;
         if (u_board.aps_current[span] == aps(APS_WTR, 1'b1, node_id)
-            && u_board.aps_change_edge[span] < aligned_edge[span] - 15) begin
+            && u_board.aps_change_edge[span] < aligned_edge[span] - calendar_cycles) begin
           fail($sformatf("tx_%s sent WTR from edge %0d, before its receiver aligned at edge %0d", port_name(span),
                          u_board.aps_change_edge[span], aligned_edge[span]));
         end
@@ -636,6 +670,7 @@ module oxheart_rpe_tb;
       load_maps(0);
       reg_write(REG_RX_CONFIG, {2'b0, 6'(hunt), 2'b0, 6'(low), 2'b0, 6'(high), 4'h0, 4'd4});
       reg_write(REG_WTR, 32'(wtr_ticks));
+      program_pace();
       u_board.add_hold = '{1'b0, 1'b0};
       u_board.drop_hold = '{1'b0, 1'b0};
 
@@ -750,7 +785,7 @@ module oxheart_rpe_tb;
 
       step("the neighbour asks for the span, holds it through its WTR, releases");
       set_far(span, aps(APS_SF, 1'b1, far_node));
-      expect_span(span, u_board.protection_variant, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(span, u_board.protection_variant, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(status_remote);
       reg_expect(port_base(span) + REG_APS_RX, {16'h0, aps(APS_SF, 1'b1, far_node)}, 32'h0000_ffff);
@@ -758,7 +793,7 @@ module oxheart_rpe_tb;
       cycles(200);
       expect_psm(status_remote);
       set_far(span, aps(APS_NR, 1'b1, far_node));
-      expect_span(span, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(span, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(10'h000);
       set_far(span, aps(APS_NR, 1'b0, far_node));
@@ -780,7 +815,7 @@ module oxheart_rpe_tb;
       while (now() < wait_entry + 400) cycles(1);
       expect_psm(status_remote);
       set_far(span, aps(APS_NR, 1'b1, far_node));
-      expect_span(span, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(span, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       set_far(span, aps(APS_NR, 1'b0, far_node));
       cycles(60);
@@ -999,6 +1034,7 @@ module oxheart_rpe_tb;
       map_check(0, 17);
       map_check(1, 33);
       reg_write(REG_WTR, 32'(wtr_ticks));
+      program_pace();
       reenable(2'b11);
       cycles(60);
     endtask
@@ -1046,7 +1082,7 @@ module oxheart_rpe_tb;
         reg_write(map_base(port) + 12'(8 * word), fresh[31:0]);
         u_board.track.expect_set(word, FAR);
         reg_write(map_base(port) + 12'(8 * word + 4), fresh[63:32]);
-        u_board.deadline_set[word] = u_axi.last_write_edge + 8 + 15;
+        u_board.deadline_set[word] = u_axi.last_write_edge + 8 + calendar_cycles;
         map_shadow[port][word] = fresh;
         wait_settled(200);
         map_check(port, word);
@@ -1077,7 +1113,7 @@ module oxheart_rpe_tb;
           expect_span(0, VARIANT_WRAPPED, aps(APS_SF, 1'b1, node_id), cycle_zero + 1, cycle_zero + 1);
         end
       join
-      u_board.deadline_calendar = u_axi.last_write_edge + 8 + 15;
+      u_board.deadline_calendar = u_axi.last_write_edge + 8 + calendar_cycles;
       measure_wrap(0, cycle_zero, 1'b1);
       wait_settled(100);
       $display("calendar B from edge %0d, wrap from edge %0d", u_board.calendar_switch_edge,
@@ -1091,7 +1127,7 @@ module oxheart_rpe_tb;
       step("and back to calendar A");
       u_board.track.expect_calendar(0, FAR);
       set_control(1'b1, 1'b1, 1'b0, 1'b0);
-      u_board.deadline_calendar = u_axi.last_write_edge + 8 + 15;
+      u_board.deadline_calendar = u_axi.last_write_edge + 8 + calendar_cycles;
       wait_settled(100);
       reg_expect(REG_PSM_STATUS, 32'h0, 32'h0010_03ff);
       cycles(60);
@@ -1181,7 +1217,7 @@ module oxheart_rpe_tb;
       fill[0] = data[21:16];
       reg_read(PORT_W + REG_PORT_STATUS, data);
       fill[1] = data[21:16];
-      reg_write(REG_PACE, {18'h0, 6'd36, 2'b00, 6'd0});
+      reg_write(REG_PACE, pace_word(0));
       sent = '{u_pcs_e.cycles_sent, u_pcs_w.cycles_sent};
       cycles(8);
       u_board.track.restart_pacer();
@@ -1189,8 +1225,9 @@ module oxheart_rpe_tb;
       for (int index = 0; index < 2; index++) map_check(index % 2, 20 + index);
       $display("longest map read with the pacer stopped: %0d cycles from address to data", u_axi.longest_read);
       if (u_axi.longest_read > 12 + 2) fail($sformatf("map read took %0d cycles", u_axi.longest_read));
-      while (now() < u_axi.last_write_edge + 60) cycles(1);
-      reg_write(REG_PACE, {18'h0, 6'd36, 2'b00, 6'd25});
+      // 42 entries take 60 cycles at 1.125 GHz
+      while (u_pcs_e.cycles_sent - sent[0] < 42 || u_pcs_w.cycles_sent - sent[1] < 42) cycles(1);
+      reg_write(REG_PACE, pace_word(pace_numerator));
       written = '{u_pcs_e.cycles_sent - sent[0], u_pcs_w.cycles_sent - sent[1]};
       for (int port = 0; port < 2; port++) begin
         u_board.track.variant_deadline(1 - port, now() + 200);
@@ -1223,7 +1260,7 @@ module oxheart_rpe_tb;
       logic [31:0] data;
       int fill [2];
       int ahead [2];
-      int stop_edge;
+      int sent [2];
       step("pacer stopped for five laps of the buffer: the calendar count ends the alignment");
       for (int port = 0; port < 2; port++) begin
         u_board.track.expect_variant(1 - port, u_board.protection_variant, now(), FAR);
@@ -1236,15 +1273,15 @@ module oxheart_rpe_tb;
       fill[0] = data[21:16];
       reg_read(PORT_W + REG_PORT_STATUS, data);
       fill[1] = data[21:16];
-      reg_write(REG_PACE, {18'h0, 6'd36, 2'b00, 6'd0});
-      stop_edge = u_axi.last_write_edge;
+      reg_write(REG_PACE, pace_word(0));
+      sent = '{u_pcs_e.cycles_sent, u_pcs_w.cycles_sent};
 
-      // the writer takes 25 entries in 36 cycles; 352 entries ahead is the
+      // the writer takes one entry a receive cycle; 352 entries ahead is the
       // middle of the fifth lap
-      while (now() < stop_edge + (352 - (fill[0] + fill[1]) / 2) * 36 / 25) cycles(1);
-      reg_write(REG_PACE, {18'h0, 6'd36, 2'b00, 6'd25});
+      while (u_pcs_e.cycles_sent - sent[0] < 352 - (fill[0] + fill[1]) / 2) cycles(1);
+      reg_write(REG_PACE, pace_word(pace_numerator));
       for (int port = 0; port < 2; port++) begin
-        ahead[port] = fill[port] + (u_axi.last_write_edge - stop_edge) * 25 / 36;
+        ahead[port] = fill[port] + (port == 0 ? u_pcs_e.cycles_sent : u_pcs_w.cycles_sent) - sent[port];
         $display("port %s: writer about %0d entries ahead of the reader at the restart", port_name(port), ahead[port]);
         if (ahead[port] < 330 || ahead[port] > 374) fail($sformatf("bench: port %s writer %0d entries ahead", port_name(port), ahead[port]));
         u_board.track.variant_deadline(1 - port, u_axi.last_write_edge + 30);
@@ -1301,7 +1338,7 @@ module oxheart_rpe_tb;
       u_board.rx_gap_allowed = '{1'b1, 1'b1};
       u_board.drop_strict = '{1'b0, 1'b0};
       u_board.pacer_stopped = 1'b1;
-      reg_write(REG_PACE, {18'h0, 6'd36, 2'b00, 6'd0});
+      reg_write(REG_PACE, pace_word(0));
       cycles(10);
       exact_fill_known = '{1'b0, 1'b0};
       fork
@@ -1316,7 +1353,7 @@ module oxheart_rpe_tb;
       cycles(60);
       pcs_sending(0, 1'b1);
       pcs_sending(1, 1'b1);
-      reg_write(REG_PACE, {18'h0, 6'd36, 2'b00, 6'd25});
+      reg_write(REG_PACE, pace_word(pace_numerator));
       u_board.track.restart_pacer();
       while (u_board.pending_variant[0] || u_board.pending_variant[1]) cycles(1);
       u_board.pacer_stopped = 1'b0;
@@ -1333,35 +1370,44 @@ module oxheart_rpe_tb;
       end
     endtask
 
-    // the scoreboard models the reset ratio only, so while another ratio runs
-    // the valid bits alone mark the paced cycles; the readers then lag the
-    // writers by one entry in 53 cycles, which the watermarks absorb
+    // The scoreboard models the programmed ratio only, so while another ratio
+    // runs the valid bits alone mark the paced cycles. A denominator one above
+    // the programmed one makes the readers lag the writers by one entry in
+    // D(D+1)/N cycles (53 at 25/36), which the watermarks absorb.
     task automatic pacer_ratio();
       logic [31:0] data;
       int counted [2];
-      step("PACE denominator 37 written by byte strobe 1 alone: it reads back, and the ports send 150 of 222 cycles");
+      int other;
+      int window;
+      other = pace_denominator < 63 ? pace_denominator + 1 : pace_denominator - 1;
+      window = 6 * other;
+      step($sformatf("PACE denominator %0d written by byte strobe 1 alone: it reads back, and the ports send %0d of %0d cycles",
+                     other, 6 * pace_numerator, window));
       reg_read(PORT_E + REG_PORT_STATUS, data);
       $display("port e fill %0d before the ratio change", data[21:16]);
       u_board.pacer_stopped = 1'b1;
-      reg_write_strobe(REG_PACE, 32'hffff_e5ff, 4'b0010);
-      reg_expect(REG_PACE, 32'h0000_2519);
+      reg_write_strobe(REG_PACE, {16'hffff, 2'b11, 6'(other), 8'hff}, 4'b0010);
+      reg_expect(REG_PACE, {18'h0, 6'(other), 2'b00, 6'(pace_numerator)});
       cycles(20);
 
-      // 222 cycles are six whole periods of 25 in 37
+      // six whole periods of the new ratio
       counted = '{0, 0};
-      repeat (222) begin
+      repeat (window) begin
         cycles(1);
         if (tx_e_valid === 1'b1) counted[0]++;
         if (tx_w_valid === 1'b1) counted[1]++;
       end
-      $display("paced at 25 in 37: tx_e_valid high in %0d and tx_w_valid in %0d of 222 cycles", counted[0], counted[1]);
+      $display("paced at %0d in %0d: tx_e_valid high in %0d and tx_w_valid in %0d of %0d cycles", pace_numerator, other,
+               counted[0], counted[1], window);
       for (int port = 0; port < 2; port++) begin
-        if (counted[port] != 150) fail($sformatf("tx_%s_valid high in %0d of 222 cycles at 25 in 37, expected 150",
-                                                 port_name(port), counted[port]));
+        if (counted[port] != 6 * pace_numerator) begin
+          fail($sformatf("tx_%s_valid high in %0d of %0d cycles at %0d in %0d, expected %0d", port_name(port),
+                         counted[port], window, pace_numerator, other, 6 * pace_numerator));
+        end
       end
 
-      reg_write_strobe(REG_PACE, 32'h0000_2400, 4'b0010);
-      reg_expect(REG_PACE, 32'h0000_2419);
+      reg_write_strobe(REG_PACE, {16'h0, 2'b00, 6'(pace_denominator), 8'h00}, 4'b0010);
+      reg_expect(REG_PACE, pace_word(pace_numerator));
       cycles(20);
       u_board.track.restart_pacer();
       u_board.pacer_stopped = 1'b0;
@@ -1373,19 +1419,43 @@ module oxheart_rpe_tb;
 
     task automatic run_slip(int ppm);
       logic [31:0] data;
+      int fill_least;
+      int fill_most;
+      int high;
+      int low;
       int start;
       int slips [2];
       int seen_before [2];
-      rx_ppm = '{real'(ppm), real'(ppm)};
-      if (ppm > 0) start_up(.hunt(32), .high(33), .low(16));
-      else start_up(.hunt(32), .high(48), .low(31));
+      // the offset is from the line rate, and not from +rx_period_ns, which
+      // the design's runs set 100 ppm fast
+      for (int port = 0; port < 2; port++) rx_ppm[port] = (rx_period / LINE_PERIOD_NS * (1.0 + ppm * 1.0e-6) - 1.0) * 1.0e6;
+      $display("receive clocks %0d ppm from the line rate: %0.6f ns", ppm, rx_period / (1.0 + rx_ppm[0] * 1.0e-6));
+      start_up();
+
+      // The hunt leaves each fill at a value that depends on the clock
+      // phases. The watermark that the offset drives the fills towards is set
+      // one entry beyond the nearer fill, so that the drift reaches it within
+      // the run, and a port already past it slips at once.
+      fill_least = 63;
+      fill_most = 0;
+      for (int sample = 0; sample < 8; sample++) begin
+        for (int port = 0; port < 2; port++) begin
+          reg_read(port_base(port) + REG_PORT_STATUS, data);
+          if (data[21:16] < fill_least) fill_least = data[21:16];
+          if (data[21:16] > fill_most) fill_most = data[21:16];
+        end
+      end
+      high = ppm > 0 ? fill_least + 1 : 48;
+      low = ppm > 0 ? 16 : fill_most - 1;
+      $display("fills %0d to %0d after the hunt: watermarks %0d and %0d", fill_least, fill_most, low, high);
+      reg_write(REG_RX_CONFIG, {2'b0, 6'd32, 2'b0, 6'(low), 2'b0, 6'(high), 4'h0, 4'd4});
       u_pcs_e.aps_rotate = 1'b1;
       u_pcs_w.aps_rotate = 1'b1;
       u_board.slip_mode = '{ppm > 0 ? 1 : -1, ppm > 0 ? 1 : -1};
       seen_before = ppm > 0 ? u_board.overflow_seen : u_board.underflow_seen;
       start = now();
       slips = '{0, 0};
-      while ((slips[0] == 0 || slips[1] == 0) && now() - start < 60000) begin
+      while ((slips[0] == 0 || slips[1] == 0) && now() - start < int'(41667.0 * rx_period / core_period)) begin
         cycles(300);
         for (int port = 0; port < 2; port++) begin
           reg_read(port_base(port) + REG_SLIPS, data);
@@ -1471,14 +1541,14 @@ module oxheart_rpe_tb;
       u_pcs_e.bip_error_calendars = 4;
       while (u_pcs_e.errored_calendars_sent < mark + 4) cycles(1);
       calendar = u_pcs_e.calendars_sent;
-      expect_span(0, VARIANT_WRAPPED, aps(APS_SF, 1'b1, node_id), now(), now() + APS_REACH);
+      expect_span(0, VARIANT_WRAPPED, aps(APS_SF, 1'b1, node_id), now(), now() + aps_reach);
       wait_settled(200);
       reg_expect(PORT_E + REG_PORT_STATUS, 32'h0000_0012, 32'h0000_0012);
       expect_psm(10'h114);
       while (u_pcs_e.calendars_sent < calendar + 4) cycles(1);
       cleared = now();
-      u_board.track.expect_aps(0, aps(APS_WTR, 1'b1, node_id), cleared + APS_REACH + 1);
-      restore_after(0, cleared + 1, cleared + APS_REACH + 1);
+      u_board.track.expect_aps(0, aps(APS_WTR, 1'b1, node_id), cleared + aps_reach + 1);
+      restore_after(0, cleared + 1, cleared + aps_reach + 1);
       wait_settled(64 * wtr_ticks + 200);
       reg_expect(PORT_E + REG_PORT_STATUS, 32'h0, 32'h0000_0012);
       reg_expect(PORT_E + REG_BIP_ERRORS, {16'd6, 16'd8});
@@ -1493,12 +1563,15 @@ module oxheart_rpe_tb;
         cycles(60);
         wait_calendars(port, 2);
         send_errors(port, 8'h10, 2);
-        expect_span(port, VARIANT_WRAPPED, aps(APS_SF, 1'b1, node_id), now(), now() + APS_REACH);
-        wait_settled(200);
-        wait_calendars(port, 2);
+        calendar = port == 0 ? u_pcs_e.calendars_sent : u_pcs_w.calendars_sent;
+        expect_span(port, VARIANT_WRAPPED, aps(APS_SF, 1'b1, node_id), now(), now() + aps_reach);
+
+        // sf_bip clears with the second clean calendar, which can come before
+        // the SF is seen on transmit, so the WTR is expected from there
+        while ((port == 0 ? u_pcs_e.calendars_sent : u_pcs_w.calendars_sent) < calendar + 2) cycles(1);
         cleared = now();
-        u_board.track.expect_aps(port, aps(APS_WTR, 1'b1, node_id), cleared + APS_REACH + 1);
-        restore_after(port, cleared + 1, cleared + APS_REACH + 1);
+        u_board.track.expect_aps(port, aps(APS_WTR, 1'b1, node_id), cleared + aps_reach + 1);
+        restore_after(port, cleared + 1, cleared + aps_reach + 1);
         wait_settled(64 * wtr_ticks + 200);
       end
       reg_write(REG_RX_CONFIG, {2'b0, 6'd32, 2'b0, 6'd20, 2'b0, 6'd44, 4'h0, 4'd4});
@@ -1506,11 +1579,11 @@ module oxheart_rpe_tb;
 
       step("lost SF: the neighbour's WTR alone switches the span");
       set_far(0, aps(APS_WTR, 1'b1, 5));
-      expect_span(0, VARIANT_WRAPPED, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(0, VARIANT_WRAPPED, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(10'h104);
       set_far(0, aps(APS_NR, 1'b0, 5));
-      expect_span(0, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(0, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(10'h000);
       cycles(40);
@@ -1550,7 +1623,7 @@ module oxheart_rpe_tb;
       cycles(300);
       expect_psm(10'h104);
       set_far(0, aps(APS_NR, 1'b1, 5));
-      expect_span(0, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(0, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       strict();
       expect_psm(10'h000);
@@ -1821,9 +1894,17 @@ module oxheart_rpe_tb;
       int skipped;
       int waited;
       int phase;
+      int period;
+      int window;
+      int unpaced;
       step($sformatf("drop_%s_ready low in every cycle whose edge brings no new word", port_name(port)));
+
+      // the words of 56 paced cycles give the phase, and the hold lasts whole
+      // periods of the pacer, at least 360 cycles
       u_board.drop_word_edges[port].delete();
-      cycles(80);
+      cycles((56 * pace_denominator + pace_numerator - 1) / pace_numerator);
+      period = u_board.track.pacer_period();
+      window = period * ((360 + period - 1) / period);
       phase = u_board.track.drop_word_phase(port);
       if (phase < 0) begin
         fail($sformatf("bench: the drop_%s words fit no single pacer phase", port_name(port)));
@@ -1834,15 +1915,18 @@ module oxheart_rpe_tb;
       waited = u_board.drop_waited[port];
       u_board.drop_phase[port] = phase;
       u_board.drop_gap_hold[port] = 1'b1;
-      cycles(360);
+      cycles(window);
       u_board.drop_gap_hold[port] = 1'b0;
       cycles(10);
       reg_read(port_base(port) + REG_ADD_DISCARDS, later);
       waited = u_board.drop_waited[port] - waited;
       skipped = u_board.drop_skipped[port] - skipped;
-      $display("drop_%s_ready low with a word waiting in %0d of 360 cycles: %0d words lost, %0d counted", port_name(port),
-               waited, skipped, later[31:16] - earlier[31:16]);
-      if (waited < 100) fail($sformatf("bench: a drop_%s word waited in only %0d cycles", port_name(port), waited));
+      $display("drop_%s_ready low with a word waiting in %0d of %0d cycles: %0d words lost, %0d counted", port_name(port),
+               waited, window, skipped, later[31:16] - earlier[31:16]);
+      unpaced = window * (pace_denominator - pace_numerator) / pace_denominator;
+      if (waited < unpaced * 10 / 11) begin
+        fail($sformatf("bench: a drop_%s word waited in only %0d of %0d unpaced cycles", port_name(port), waited, unpaced));
+      end
       if (skipped != 0 || later[31:16] != earlier[31:16]) begin
         fail($sformatf("drop_%s lost words although each was taken by the edge that brought the next", port_name(port)));
       end
@@ -1851,7 +1935,9 @@ module oxheart_rpe_tb;
       reg_read(port_base(port) + REG_ADD_DISCARDS, earlier);
       skipped = u_board.drop_skipped[port];
       u_board.drop_strict[port] = 1'b0;
-      while (!((port == 0 ? drop_e_valid : drop_w_valid) && u_board.track.paced_at(now() + 1, phase))) cycles(1);
+      // the hold is set at a falling edge, ahead of the scoreboard's drive
+      do cycles(1);
+      while (!((port == 0 ? drop_e_valid : drop_w_valid) && u_board.track.paced_at(now() + 1, phase)));
       u_board.drop_hold[port] = 1'b1;
       cycles(1);
       u_board.drop_hold[port] = 1'b0;
@@ -1869,8 +1955,9 @@ module oxheart_rpe_tb;
 
     // a disabled port reports signal fail, and with hold-off zero its span
     // switches at once, so the other port's loopback holds this splice gate
-    // open. A hold-off of 40 ticks keeps the span unswitched through every
-    // read below and leaves the map read as the only enable of the gate.
+    // open. A hold-off that outlasts every read below (40 ticks at 25/36)
+    // keeps the span unswitched and leaves the map read as the only enable
+    // of the gate.
     task automatic closed_gate_map_reads(int port);
       int other;
       int slot_edge;
@@ -1879,12 +1966,27 @@ module oxheart_rpe_tb;
       logic [1:0] response;
       logic [31:0] status_value;
       logic [31:0] status_mask;
+      int period;
+      int spacing;
+      int reads;
+      int holdoff;
       other = 1 - port;
+
+      // A read of the other port's map below is taken every spacing cycles,
+      // which is even and two more than a whole number of pacer periods, so
+      // the reads meet every phase of the pacer pattern that a clk_cfg edge
+      // can meet, of which there are 18 at 25/36.
+      period = u_board.track.pacer_period();
+      spacing = 74;
+      while (spacing % (period % 2 == 0 ? period : 2 * period) != 2 % period) spacing++;
+      reads = period % 2 == 0 ? period / 2 : period;
+      if (reads < 18) reads = 18;
+      holdoff = (600 + spacing * reads) / 64 + 10;
       status_value = port == 0 ? 32'h0000_0010 : 32'h0000_0020;
       status_mask = port == 0 ? 32'h0000_011c : 32'h0000_0223;
       step($sformatf("map of port %s written and read back while the port is off and its splice gate closed",
                      port_name(port)));
-      reg_write(REG_HOLDOFF, 32'd40);
+      reg_write(REG_HOLDOFF, 32'(holdoff));
       u_board.track.expect_variant(other, u_board.protection_variant, now(), FAR);
       u_board.track.expect_aps(port, aps(APS_SF, 1'b1, node_id), FAR);
       set_control(port == 1, port == 0, 1'b0, 1'b0);
@@ -1896,7 +1998,7 @@ module oxheart_rpe_tb;
       finished = 1'b0;
       fork
         begin
-          cycles(600 + 74 * 18);
+          cycles(600 + spacing * reads);
           if (!finished) begin
             fail($sformatf("map access with the splice gate of port %s closed did not complete in time", port_name(port)));
             finish();
@@ -1914,15 +2016,14 @@ module oxheart_rpe_tb;
       map_check(port, 61);
 
       // A read of the other port's map must not touch this port's sequencer,
-      // whose gate would close again behind it with a read left half done. Its
-      // address is taken 74 cycles after the one before, so the 18 reads meet
-      // every even phase of the pacer's 36-cycle pattern, and each is followed
-      // by a read of a word of this port other than the one it asked for.
+      // whose gate would close again behind it with a read left half done.
+      // Each is followed by a read of a word of this port other than the one
+      // it asked for.
       step($sformatf("reads of the map of port %s, each followed by one of port %s with its gate closed",
                      port_name(other), port_name(port)));
       slot_edge = now() + 8;
-      for (int index = 0; index < 18; index++) begin
-        read_taken_at(map_base(other) + 12'(8 * 61 + 4 * (index % 2)), slot_edge + 74 * index, data, response);
+      for (int index = 0; index < reads; index++) begin
+        read_taken_at(map_base(other) + 12'(8 * 61 + 4 * (index % 2)), slot_edge + spacing * index, data, response);
         if (response !== RESP_OKAY || data !== map_shadow[other][61][32 * (index % 2) +: 32]) begin
           fail($sformatf("map %s word 61 half %0d answered %0d with %08h, expected %08h", port_name(other), index % 2,
                          response, data, map_shadow[other][61][32 * (index % 2) +: 32]));
@@ -2065,7 +2166,7 @@ module oxheart_rpe_tb;
 
       step("force_east_release: WTR sent from the edge after the clear, then NR received reverts the span");
       set_far(0, aps(APS_NR, 1'b1, 5));
-      cycles(APS_REACH);
+      cycles(aps_reach);
       control_taken(32'h033);
       force_release(0);
       control_done();
@@ -2179,7 +2280,7 @@ module oxheart_rpe_tb;
 
       step("force_in_remote: SF sent instead of NR, received APS ignored while forced");
       set_far(0, aps(APS_SF, 1'b1, 5));
-      expect_span(0, u_board.protection_variant, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(0, u_board.protection_variant, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(10'h104);
       expect_aps_tx(0, aps(APS_NR, 1'b1, node_id));
@@ -2189,7 +2290,7 @@ module oxheart_rpe_tb;
       expect_psm(10'h104);
       expect_aps_tx(0, aps(APS_SF, 1'b1, node_id));
       set_far(0, aps(APS_NR, 1'b1, 5));
-      cycles(APS_REACH + 100);
+      cycles(aps_reach + 100);
       expect_psm(10'h104);
       control_taken(32'h033);
       force_release(0);
@@ -2202,7 +2303,7 @@ module oxheart_rpe_tb;
 
       step("force_other_remote: a force while span w is switched cuts the node off");
       set_far(1, aps(APS_SF, 1'b1, 7));
-      expect_span(1, u_board.protection_variant, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(1, u_board.protection_variant, aps(APS_NR, 1'b1, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(10'h201);
       expect_aps_tx(1, aps(APS_NR, 1'b1, node_id));
@@ -2222,7 +2323,7 @@ module oxheart_rpe_tb;
       expect_psm(10'h201);
       expect_aps_tx(0, aps(APS_NR, 1'b0, node_id));
       set_far(1, aps(APS_NR, 1'b1, 7));
-      expect_span(1, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + APS_REACH);
+      expect_span(1, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), sent_edge, sent_edge + aps_reach);
       wait_settled(200);
       expect_psm(10'h000);
       set_far(1, aps(APS_NR, 1'b0, 7));
@@ -2436,6 +2537,7 @@ module oxheart_rpe_tb;
       end
       set_los(1, 1'b0);
       reg_expect(REG_WTR, 32'(wtr_ticks), 32'h0000_ffff);
+      program_pace();
       reenable(2'b11, 10'h3c5);
       expect_psm(10'h000);
       cycles(60);
@@ -2523,20 +2625,50 @@ module oxheart_rpe_tb;
 
   bench runs = new();
 
+  // A run without both periods would not stand for the design's clocks, so
+  // it fails at once. PACE is the ratio nearest the line rate, at least one
+  // half so that an unpaced cycle never follows another. Where several are
+  // exact it has numerator 25, or else the largest denominator.
   initial begin
-    realtime next;
-    void'($value$plusargs("period_ns=%f", core_period));
-    next = 0.0;
-    forever begin
-      next += core_period / 2.0;
-      #(next - $realtime);
-      clk_core = ~clk_core;
+    real error;
+    real best;
+    best = 1.0;
+    if (!$value$plusargs("period_ns=%f", core_period) || !$value$plusargs("rx_period_ns=%f", rx_period)
+        || core_period <= 0.0 || rx_period <= 0.0) begin
+      $display("ERROR bench: +period_ns (clk_core) and +rx_period_ns (clk_rx_e, clk_rx_w) must both be given, above zero");
+    end else begin
+      for (int denominator = 2; denominator < 64; denominator++) begin
+        for (int numerator = (denominator + 1) / 2; numerator < denominator; numerator++) begin
+          error = core_period * denominator / numerator / LINE_PERIOD_NS - 1.0;
+          if (error < 0.0) error = -error;
+          if (error < best - 1.0e-9 || error < best + 1.0e-9 && (numerator == 25 || pace_numerator != 25)) begin
+            best = error;
+            pace_numerator = numerator;
+            pace_denominator = denominator;
+          end
+        end
+      end
+      if (best > 10.0e-6) begin
+        $display("ERROR bench: no PACE paces clk_core at %0.6f ns within 10 ppm of the line rate (best %0d/%0d)",
+                 core_period, pace_numerator, pace_denominator);
+      end
+    end
+    if (best > 10.0e-6) begin
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      calendar_cycles = (10 * pace_denominator + pace_numerator - 1) / pace_numerator;
+      aps_reach = int'($ceil(16.0 * rx_period / core_period)) + 21;
+      u_board.track.new_ratio(pace_numerator, pace_denominator);
+      $display("clk_core %0.6f ns, clk_rx_e and clk_rx_w %0.6f ns, PACE %0d/%0d", core_period, rx_period,
+               pace_numerator, pace_denominator);
+      fork
+        core_clock();
+        receive_clock(0, 0.31);
+        receive_clock(1, 0.77);
+      join_none
     end
   end
-
-  initial receive_clock(0, 0.31);
-
-  initial receive_clock(1, 0.77);
 
   initial begin
     $readmemh("tests/cases/map_ring.hex", map_file);

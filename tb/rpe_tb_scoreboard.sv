@@ -63,7 +63,7 @@ module rpe_tb_scoreboard
   int release_edge = -1;
   bit pacer_known = 1'b0;
   int pacer_latency = 0;
-  bit latency_candidate [36];
+  bit latency_candidate [64];
   int latency_checked = 0;
 
   // test controls
@@ -243,6 +243,39 @@ module rpe_tb_scoreboard
       pacer_known = 1'b0;
       latency_checked = 0;
     endtask
+
+    // The ratio that software programs. The ports are off while it changes,
+    // so the calendar position is learnt again from the next calendar start.
+    task automatic new_ratio(int numerator, int denominator);
+      pace_numerator = numerator;
+      pace_denominator = denominator;
+      build_pacer();
+      restart_pacer();
+      position_known = 1'b0;
+      history_edge.delete();
+      for (int port = 0; port < 2; port++) begin
+        history_data[port].delete();
+        history_valid[port].delete();
+        history_start[port].delete();
+        history_oh[port].delete();
+        bip_cycles[port] = POSITIONS + 1;
+      end
+    endtask
+
+    // cycles in one period of the pacer's pattern
+    function automatic int pacer_period();
+      int common;
+      int remainder;
+      int divisor;
+      common = pace_numerator;
+      divisor = pace_denominator;
+      while (divisor != 0) begin
+        remainder = common % divisor;
+        common = divisor;
+        divisor = remainder;
+      end
+      return pace_denominator / common;
+    endfunction
 
     function automatic bit paced_at(int edge_number, int latency);
       int index;
@@ -829,16 +862,16 @@ module rpe_tb_scoreboard
       if (pacer_stopped) restart_pacer();
       if (!pacer_known && any && !pacer_stopped) begin
         if (latency_checked == 0) begin
-          for (int latency = 0; latency < 36; latency++) latency_candidate[latency] = 1'b1;
+          for (int latency = 0; latency < pacer_period(); latency++) latency_candidate[latency] = 1'b1;
         end
-        for (int latency = 0; latency < 36; latency++) begin
+        for (int latency = 0; latency < pacer_period(); latency++) begin
           if (!paced_at(edge_count, latency)) latency_candidate[latency] = 1'b0;
         end
         latency_checked++;
         if (latency_checked >= 30) begin
           int count;
           count = 0;
-          for (int latency = 0; latency < 36; latency++) begin
+          for (int latency = 0; latency < pacer_period(); latency++) begin
             if (latency_candidate[latency]) begin
               count++;
               pacer_latency = latency;
@@ -1039,7 +1072,7 @@ module rpe_tb_scoreboard
       count = 0;
       found = -1;
       if (drop_word_edges[port].size() < 30) return -1;
-      for (int latency = 0; latency < 36; latency++) begin
+      for (int latency = 0; latency < pacer_period(); latency++) begin
         fits = 1'b1;
         foreach (drop_word_edges[port][index]) begin
           if (!paced_at(drop_word_edges[port][index], latency)) fits = 1'b0;
