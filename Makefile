@@ -40,6 +40,7 @@ signoff: build/flow/6_final.gds views trunk-report
 	python3 flow/scripts/check_floorplan.py build/flow 4_place || failed=$$((failed + 1)); \
 	python3 flow/scripts/check_floorplan.py build/flow 6_final || failed=$$((failed + 1)); \
 	python3 flow/scripts/check_views.py build/flow/views || failed=$$((failed + 1)); \
+	$(MAKE) lef-check || failed=$$((failed + 1)); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed=$$((failed + 1)); \
 	$(MAKE) wrap-latency || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi

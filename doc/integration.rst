@@ -598,10 +598,49 @@ flop and ``scan_en``, so it is low whenever ``scan_en`` is low. The shift
 constraints assume that the tester holds every reset pin high while it
 shifts.
 
-Release 1.1
------------
+Transmit pacing
+---------------
 
-Release 1.1 adds a forced switch per span for maintenance. Software sets
+The pacer sends a ring cycle in ``N`` of every ``D`` clk_core cycles, where
+``N`` and ``D`` are the numerator and denominator fields of ``PACE``. The
+transmit rate is therefore the clk_core frequency times ``N/D``, and it must
+equal the ring's line rate of 781.25 MHz exactly. Each node transmits at its
+own pacer rate, and the neighbour's alignment buffer absorbs only the offset
+of the free-running clocks, so any error in ``PACE`` adds to that offset and
+brings more slips. Software chooses ``N/D`` as 781.25 MHz divided by the
+clk_core frequency, with ``N`` below ``D``, ``D`` at most 63, and ``N/D`` at
+least 1/2, because the wrap latency allows for only one unpaced cycle in a
+row. With ``N`` = 25, ``D`` is the clk_core frequency divided by 31.25 MHz,
+which covers every multiple of 31.25 MHz from 812.5 MHz to 1562.5 MHz.
+
+============  ======  ==============  ======================================
+clk_core      PACE    register value  note
+============  ======  ==============  ======================================
+1.125 GHz     25/36   0x0000_2419     reset value
+1.25 GHz      25/40   0x0000_2819     must be written
+============  ======  ==============  ======================================
+
+After power-up software writes ``PACE`` with the ring maps and the other
+control registers, before it sets ``enable_e`` and ``enable_w``. A control
+reset (``rst_cfg_n``) returns ``PACE`` to 25/36 along with the enables, so
+software writes it again before it enables the ports. A core reset keeps
+``PACE``. ``PACE`` is written only while both ports are disabled, because a
+smaller denominator can leave the accumulator above it, and the pacer then
+fires in every cycle until the accumulator has fallen below the new
+denominator. The timer tick of ``HOLDOFF`` and ``WTR`` is 64 clk_core cycles
+at any frequency (56.9 ns at 1.125 GHz, 51.2 ns at 1.25 GHz), so software
+scales those values when it keeps their times. The block's timing is signed
+off at 1.125 GHz only.
+
+The testbench runs every scenario at two clk_core periods: 0.888889 ns with
+``PACE`` at its reset value, and 0.8 ns with ``PACE`` written to 25/40 before
+traffic (``make bench`` and ``make bench-fast``). The receive clocks run at
+their own period of 1.279872 ns in both.
+
+Releases
+--------
+
+Release 1.1 added a forced switch per span for maintenance. Software sets
 ``CONTROL.force_e`` (bit 8) or ``CONTROL.force_w`` (bit 9) to switch that
 span as on a signal fail, without the hold-off, and clears it to release the
 span through the wait-to-restore. Both bits reset to 0 and are written with
@@ -609,16 +648,21 @@ byte strobe 1. Software written for release 1.0 that writes CONTROL with
 strobe 1 and bits 9:8 at zero clears any force. The interface chapter gives
 the outcome wherever the force meets a signal fail, a disable or a reset,
 and software should read ``PSM_STATUS`` before it forces a span, since a
-force while the other span is switched cuts the node off.
+force while the other span is switched cuts the node off. Release 1.1 was
+made as an ECO on release 1.0's routed database, and its LEF was byte-equal
+to release 1.0's.
 
-The change is an ECO on release 1.0's routed database. Its ports, pins, pin
-order, outline, placement and clock tree are those of release 1.0, except
-for the two new flops on the existing clk_cfg leaves, as the ECO's sign-off
-checks (the ``frozen`` check). The LEF is therefore unchanged in pins and
-outline; in release 1.1's release run (run 23) the ECO's LEF was byte-equal
-to release 1.0's. The Liberty, netlist, SPEF and SDC views are written again from the
-ECO's database, and their timing differs from release 1.0's where the ECO's
-cells lie.
+Release 1.2 is the same function, with the forced switch in the RTL, built
+again from RTL by the whole flow as a drop-in for release 1.1. For the chip:
+
+* Nothing changes at the pins. The outline and every pin's layer, rectangle
+  and order equal release 1.0's LEF (``make lef-check``).
+* ``CONTROL`` bits 8 and 9 behave as in release 1.1.
+* ``PACE`` is written as `Transmit pacing`_ gives, before the ports are
+  enabled, wherever clk_core does not run at 1.125 GHz.
+* The Liberty, netlist, SPEF and SDC views are new, because placement, the
+  clock trees and the repairs were built again. Each macro clock pin now has
+  an end buffer beside it.
 
 Integrator's tasks
 ------------------
@@ -635,4 +679,5 @@ Integrator's tasks
   controller, hold ``test_mode`` and ``scan_en`` low in functional use, and
   hold the reset pins high while shifting.
 * After reset both ports are disabled. Software writes the ring maps and the
-  control registers first, and then sets ``enable_e`` and ``enable_w``.
+  control registers first, ``PACE`` among them where clk_core does not run at
+  1.125 GHz, and then sets ``enable_e`` and ``enable_w``.

@@ -47,7 +47,7 @@ define backend_repair
 	$(call backend_run,repair_$(1),FLOW_BUILD=$(FLOW_BUILD) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_REPAIR=$(1) $(BACKEND_OPENROAD) flow/scripts/repair.tcl)
 endef
 
-# clock tree, then repair: setup at SS, hold at SS and FF together, the rest of hold at FF, setup again
+# clock tree, then repair, one corner a session: setup at SS, hold at FF, setup again at SS
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl \
   flow/scripts/report.tcl $(BACKEND_TCL) FORCE
 	$(backend_stamp)
@@ -57,8 +57,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.inputs
 	@grep -h "^balance\|^gate" $(FLOW_BUILD)/logs/cts.log > $(FLOW_BUILD)/reports/cts_balance.rpt
 	$(call backend_repair,setup,$(FLOW_BUILD)/5_1_tree.odb,$(FLOW_BUILD)/5_2_setup.odb)
 	$(call backend_repair,hold,$(FLOW_BUILD)/5_2_setup.odb,$(FLOW_BUILD)/5_3_hold.odb)
-	$(call backend_repair,fast,$(FLOW_BUILD)/5_3_hold.odb,$(FLOW_BUILD)/5_4_fast.odb)
-	$(call backend_repair,recover,$(FLOW_BUILD)/5_4_fast.odb,$@)
+	$(call backend_repair,recover,$(FLOW_BUILD)/5_3_hold.odb,$@)
 	$(call backend_judge,cts,$@,)
 
 # global and detailed routing
@@ -70,22 +69,28 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/route.inputs
 	@grep -A 14 "Final congestion report" $(FLOW_BUILD)/logs/route.log | head -n 15 > $(FLOW_BUILD)/reports/route_overflow.rpt
 	$(call backend_judge,route,$@,$(FLOW_BUILD)/6_route.spef)
 
-# timing ECO on the routed database with its extracted parasitics: the clock pins' slew at TT first, since
-# it moves clock arrivals, then hold at SS and FF together, then setup
-# at SS alone, twice, since rerouting moves the slack of the nets it touches, then the drivers of the nets
-# still over the slew or capacitance limit, and hold once more, since a raised driver is faster (run 16's
-# slew round left the path from scan_in[5] 3.9 ps short of hold at FF); a round with nothing to mend
-# passes its database on
+# timing ECO on the routed database with its extracted parasitics, one corner a session: the clock pins'
+# slew at TT first, since it moves clock arrivals, then hold at FF, then setup at SS twice, since rerouting
+# moves the slack of the nets it touches, then the drivers of the nets still over the slew or capacitance
+# limit at SS and at FF, hold once more, since a raised driver is faster, and setup once more for what the
+# hold buffers took; a round with nothing to mend passes its database on
+define backend_eco
+	$(call backend_run,eco_$(1),FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=$(2) FLOW_CORNER=$(3) FLOW_IN=$(4) FLOW_OUT=$(5) \
+	  $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+endef
+
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/6_route.odb flow/scripts/eco.tcl flow/scripts/report.tcl $(BACKEND_TCL) FORCE
 	$(backend_stamp)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/eco.inputs
-	$(call backend_run,eco_clock,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=clock FLOW_IN=6_route FLOW_OUT=6_0_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-	$(call backend_run,eco_hold,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=hold FLOW_IN=6_0_eco FLOW_OUT=6_1_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-	$(call backend_run,eco_setup,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_1_eco FLOW_OUT=6_2_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-	$(call backend_run,eco_setup_again,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=setup FLOW_IN=6_2_eco FLOW_OUT=6_3_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-	$(call backend_run,eco_slew,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=slew FLOW_IN=6_3_eco FLOW_OUT=6_4_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
-	$(call backend_run,eco_hold_again,FLOW_BUILD=$(FLOW_BUILD) FLOW_ECO=hold FLOW_IN=6_4_eco FLOW_OUT=6_eco $(BACKEND_OPENROAD) flow/scripts/eco.tcl)
+	$(call backend_eco,clock,clock,TT,6_route,6_0_eco)
+	$(call backend_eco,hold,hold,FF,6_0_eco,6_1_eco)
+	$(call backend_eco,setup,setup,SS,6_1_eco,6_2_eco)
+	$(call backend_eco,setup_again,setup,SS,6_2_eco,6_3_eco)
+	$(call backend_eco,slew_SS,slew,SS,6_3_eco,6_4_eco)
+	$(call backend_eco,slew_FF,slew,FF,6_4_eco,6_5_eco)
+	$(call backend_eco,hold_again,hold,FF,6_5_eco,6_6_eco)
+	$(call backend_eco,setup_last,setup,SS,6_6_eco,6_eco)
 	$(call backend_judge,eco,$@,$(FLOW_BUILD)/6_eco.spef)
 
 # fill, final database, netlist, parasitics and GDS
@@ -128,3 +133,16 @@ layout-picture: $(FLOW_BUILD)/6_final.odb flow/scripts/layout_image.py
 backend-clean:
 	rm -rf $(FLOW_BUILD)/5_* $(FLOW_BUILD)/6_* $(BACKEND_VIEWS) \
 	  $(addprefix $(FLOW_BUILD)/,cts.inputs route.inputs eco.inputs finish.inputs)
+
+# The views' LEF against release 1.0's outline and pins, which chip integration holds the block to.
+# flow/oxheart_rpe_pins.txt was written by lef-reference from release 1.0's LEF.
+LEF_PINS := flow/oxheart_rpe_pins.txt
+LEF_REFERENCE_SOURCE ?= $(BACKEND_VIEWS)/oxheart_rpe.lef
+
+.PHONY: lef-check lef-reference
+
+lef-check: $(BACKEND_VIEWS)/oxheart_rpe.lef flow/scripts/lef_pins.py
+	@set -o pipefail; python3 flow/scripts/lef_pins.py $< --compare $(LEF_PINS) | tee $(FLOW_BUILD)/reports/lef_check.txt
+
+lef-reference:
+	python3 flow/scripts/lef_pins.py $(LEF_REFERENCE_SOURCE) --out $(LEF_PINS) --source "$(LEF_REFERENCE_NOTE)"

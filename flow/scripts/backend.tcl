@@ -219,43 +219,54 @@ proc region_of {name} {
   return other
 }
 
+# The connected clock pins of a register, macro or clock gate, each with its kind, or none for other cells.
+proc clock_pins {inst} {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set pins {wclk rclk}
+    set kind macro
+  } elseif {[is_clock_gate $inst]} {
+    set pins {CLK}
+    set kind gate
+  } elseif {[regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]]} {
+    set pins {CLK}
+    set kind register
+    if {[string match u_gate_*.enable_reg $name]} {
+      set kind enable
+    } elseif {$name eq "u_control_divider.divided_reg"} {
+      set kind divider
+    }
+  } else {
+    return {}
+  }
+  set found {}
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend found [list $kind $iterm]
+    }
+  }
+  return $found
+}
+
 # Every clock pin of a register, macro or clock gate with its clock, region, kind, arrivals and slew, and
 # for each region gate the setup slack of its enable at the gate's own clock arrival, as JSON.
 proc write_clock_arrivals {file corner} {
   set rows {}
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set name [$inst getName]
-    if {[$master isBlock]} {
-      set pins {wclk rclk}
-      set kind macro
-    } elseif {[is_clock_gate $inst]} {
-      set pins {CLK}
-      set kind gate
+    if {[is_clock_gate $inst]} {
       lappend gates $inst
-    } elseif {[regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]]} {
-      set pins {CLK}
-      set kind register
-      if {[string match u_gate_*.enable_reg $name]} {
-        set kind enable
-      } elseif {$name eq "u_control_divider.divided_reg"} {
-        set kind divider
-      }
-    } else {
-      continue
     }
-    foreach pin $pins {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set full "$name/$pin"
+    foreach entry [clock_pins $inst] {
+      lassign $entry kind iterm
+      set full [iterm_name $iterm]
       set sta_pin [sta::find_pin $full]
       set clocks [lsort -unique [lmap clock [sta::pin_property $sta_pin clocks] {get_name $clock}]]
       lappend rows [format {{"pin": "%s", "clock": "%s", "region": "%s", "kind": "%s", "late": %.2f, "early": %.2f, "slew": %.2f}} \
-        [string map {\\ \\\\} $full] [join $clocks ,] [region_of $name] $kind [late_arrival $full] [early_arrival $full] \
-        [sta::pin_property $sta_pin slew_max]]
+        [string map {\\ \\\\} $full] [join $clocks ,] [region_of [$inst getName]] $kind [late_arrival $full] \
+        [early_arrival $full] [sta::pin_property $sta_pin slew_max]]
     }
   }
   set enables {}

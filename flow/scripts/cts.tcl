@@ -204,8 +204,20 @@ foreach entry $macro_pins {
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set wire [new_net clock_macro_wire_$index]
+  set buffer [new_buffer clock_macro_$index $clock_buffer $x $y $root $wire]
+
+  # An end buffer beside the pin, outside the halo, drives the last microns to it. Run 21's macro pins
+  # were driven over 30 to 60 um of wire from the tree and took 55 to 89 ps of slew at TT.
+  set macro_box [[$iterm getInst] getBBox]
+  set end_master [[ord::get_db] findMaster $clock_buffer]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set end_x [expr {[$macro_box xMin] - [to_dbu $macro_halo] - [$end_master getWidth] - [to_dbu 0.2]}]
+  } else {
+    set end_x [expr {[$macro_box xMax] + [to_dbu $macro_halo] + [to_dbu 0.2]}]
+  }
   set net [new_net clock_macro_pin_$index]
-  set buffer [new_buffer clock_macro_$index $clock_buffer $x $y $root $net]
+  new_buffer clock_macro_${index}_end $clock_buffer $end_x $y $wire $net
   $iterm connect $net
   set stage 45.0
   for {set try 0} {$try < 3} {incr try} {

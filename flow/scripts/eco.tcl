@@ -2,79 +2,105 @@ source flow/settings.tcl
 source flow/scripts/backend.tcl
 set build $::env(FLOW_BUILD)
 set round $::env(FLOW_ECO)
+set corner $::env(FLOW_CORNER)
 set input $build/$::env(FLOW_IN)
 set output $build/$::env(FLOW_OUT)
+set stem [file tail $output]
 
-# Hold is repaired with both corners loaded, so that its buffers keep setup at the slow corner, and setup
-# with the slow corner alone, whose divided clock is then timed as sign-off times it. Slew is judged at
-# both corners.
-# The clock round judges the clock pins' slew at TT, where sign-off limits it.
-set corners [dict get {clock TT hold {SS FF} setup SS slew {SS FF}} $round]
-load_design $input.odb $corners
+# One corner a session, as sign-off times: with SS and FF loaded together the divided clk_cfg takes a
+# latency mixed from both, and a round then chases or prints clk_cfg paths that sign-off does not see.
+load_design $input.odb $corner
+set_wire_models
+
+# The parasitics come before the constraints, as in sign-off: the port budgets count from the register
+# whose clock arrival lies nearest the mean, which the constraints pick when they are read. Read ahead of
+# the parasitics, they picked a pin 11.5 ps later at FF than sign-off did.
+read_spef $input.spef
 read_mode_constraints func
 set_dont_touch $cfg_clock_buffer
 hold_divider_path
-set_wire_models
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-foreach corner $corners {
-  if {[llength $corners] > 1} {
-    read_spef -corner $corner $input.spef
-  } else {
-    read_spef $input.spef
-  }
-}
-# The setup round mends slew and capacitance as well: long nets of the ports and the bus exceed the
-# Liberty limits once extracted.
-# Clock pins of registers, clock gates and macros over the slew target at TT, by net. Sign-off allows 60 ps
-# on its own extraction; the target keeps a tenth of that for the difference from the flow's.
+
+# Clock pins of registers, clock gates and macros over a slew, with their nets. Sign-off limits the
+# registers' pins to 60 ps at TT on its own extraction, and the target keeps a tenth of that for the
+# difference from the flow's. Only register leaves are mended here: the gates hang on the trunk, and the
+# macros' pins have end buffers of their own from the tree. Those over the target are listed.
 set clock_slew_target 54.0
-proc clock_slew_misses {target} {
-  set misses {}
+proc clock_slews {target} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set pins {wclk rclk}
-    } elseif {[is_clock_gate $inst] || [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]]} {
-      set pins {CLK}
-    } else {
-      continue
-    }
-    foreach pin $pins {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
+    foreach entry [clock_pins $inst] {
+      lassign $entry kind iterm
+      if {$kind in {enable divider}} {
+        set kind register
       }
       set slew [sta::pin_property [sta::find_pin [iterm_name $iterm]] slew_max]
       if {$slew > $target} {
-        dict lappend misses [[$iterm getNet] getName] [list $iterm $slew]
+        lappend found [list [[$iterm getNet] getName] $iterm $slew $kind]
       }
     }
   }
-  return $misses
+  return $found
 }
 
-if {$round eq "clock"} {
-  set misses [clock_slew_misses $clock_slew_target]
-  set failing [llength [concat {*}[dict values $misses]]]
-} elseif {$round eq "hold"} {
-  set failing [sta::endpoint_violation_count min]
-} elseif {$round eq "slew"} {
-  # every net is judged, whichever mode holds it constant
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-} else {
-  set failing [expr {[sta::endpoint_violation_count max] + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+proc register_slews {target} {
+  return [lsearch -all -inline -index 3 [clock_slews $target] register]
 }
-puts "eco $round: $failing failing endpoints and pins"
+
+proc electrical_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc failing_count {round} {
+  global clock_slew_target
+  switch $round {
+    clock {return [llength [register_slews $clock_slew_target]]}
+    hold {return [sta::endpoint_violation_count min]}
+    slew {return [electrical_count]}
+    setup {return [expr {[sta::endpoint_violation_count max] + [electrical_count]}]}
+  }
+}
+
+proc worst_slacks {} {
+  return [format "setup worst %.1f ps (%d failing), hold worst %.1f ps (%d failing)" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+}
+
+# The slew round judges every net, whichever mode holds it constant.
+set slacks [worst_slacks]
+if {$round eq "slew"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set failing [failing_count $round]
+puts "eco $round: $failing failing endpoints and pins at entry; $slacks"
+if {$round eq "clock"} {
+  foreach entry [lsearch -all -inline -not -index 3 [clock_slews $clock_slew_target] register] {
+    puts [format "eco clock: %s pin %s at %.1f ps is left as it is" [lindex $entry 3] [iterm_name [lindex $entry 1]] [lindex $entry 2]]
+  }
+}
+
+# A round with nothing to mend passes its database on. The database comes last, so that a round cut off
+# leaves no database for make to take as done.
+# The copies are dated now, because file copy keeps the source's time to the second only, which make
+# then reads as older than the round's input.
+proc write_last {odb spef} {
+  global output
+  file copy -force $spef $output.spef
+  file mtime $output.spef [clock seconds]
+  file copy -force $odb $output.odb.part
+  file mtime $output.odb.part [clock seconds]
+  file rename -force $output.odb.part $output.odb
+}
 if {$failing == 0} {
-  write_db $output.odb
-  file copy -force $input.spef $output.spef
+  write_last $input.odb $input.spef
+  puts "eco $round: nothing to mend, database passed on"
   exit
 }
 
-# cells and pins before the edit
+# cells at the round's start, with their places, masters and pin counts
 set block [ord::get_db_block]
 set places {}
 set masters {}
@@ -82,15 +108,28 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
 set pin_counts {}
 foreach net [$block getNets] {
   dict set pin_counts [$net getName] [llength [$net getITerms]]
 }
 
+# New cells and nets take the round's name and a number that the database does not hold.
+set new_count 0
+proc new_name {kind} {
+  global new_count stem
+  set block [ord::get_db_block]
+  while 1 {
+    incr new_count
+    set name ${stem}_${kind}_$new_count
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 # A net's far loads go to a new buffer of the given master at their centre, fed from source.
-set split_count 0
 proc split_far {net far source master} {
-  global split_count round
   set block [ord::get_db_block]
   set sum_x 0
   set sum_y 0
@@ -99,9 +138,9 @@ proc split_far {net far source master} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  incr split_count
-  set buffer [odb::dbInst_create $block $master eco_${round}_split_$split_count]
-  set far_net [odb::dbNet_create $block eco_${round}_split_net_$split_count]
+  set name [new_name split]
+  set buffer [odb::dbInst_create $block $master $name]
+  set far_net [odb::dbNet_create $block ${name}_net]
   $far_net setSigType [$net getSigType]
   $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
   $buffer setPlacementStatus PLACED
@@ -121,11 +160,19 @@ proc split_far {net far source master} {
 
 global_route -start_incremental
 if {$round eq "clock"} {
-  # A leaf whose far pins are over the target gets a copy of its buffer on the same input, at those pins'
-  # centre, so that they keep their stage count: run 16's control tree clocked splice_open_reg over 77 um of
-  # leaf wire from its cluster (91 ps at TT). A leaf driven by a clock gate or an inverter is reported.
+  # A leaf whose far register pins are over the target gets a copy of its buffer on the same input, at
+  # those pins' centre, so that they keep their stage count. A leaf driven by a clock gate or an inverter,
+  # or with no other load, is reported.
+  set misses {}
+  foreach entry [register_slews $clock_slew_target] {
+    dict lappend misses [lindex $entry 0] [lrange $entry 1 2]
+  }
   dict for {name entries} $misses {
     set net [$block findNet $name]
+    if {[$net getFirstOutput] eq "NULL"} {
+      puts "eco clock: net $name, driven from a port, is left as it is"
+      continue
+    }
     set driver [[$net getFirstOutput] getInst]
     set master [$driver getMaster]
     set far [lmap entry $entries {lindex $entry 0}]
@@ -141,9 +188,10 @@ if {$round eq "clock"} {
   # scan enable is left free, so that the chains get hold repair as well
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 4
+  set_case_analysis 0 [get_ports scan_en]
 } elseif {$round eq "slew"} {
-  # The repair above judges slew on the global routes, which read lower than the extracted wires, so a
-  # few nets stay just over the limit, at FF as much as at SS.
+  # The repair of the setup round judges slew on the global routes, which read lower than the extracted
+  # wires, so a few nets stay just over the limit, at FF as much as at SS.
   set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -177,29 +225,35 @@ if {$round eq "clock"} {
   foreach {name net} $nets {
     set driver ""
     set loads {}
+    # loads on cells that must not be touched stay on the driver
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
       puts "eco slew: net $name is left as it is"
       continue
     }
     set inst [$driver getInst]
     if {[llength $loads] < $split_loads} {
-      regexp {^([A-Z]+x[0-9]+f?)(_.*)$} [[$inst getMaster] getName] -> size suffix
+      # The driver goes up four sizes. A driver outside the ladders, or marked do-not-touch, keeps its size:
+      # the round that this replaces kept the previous net's size when the name did not parse, and raised
+      # do-not-touch cells.
+      set original [$inst getMaster]
       set raised ""
-      foreach ladder $ladders {
-        set index [lsearch -exact $ladder $size]
-        if {$index >= 0} {
-          set raised [lindex $ladder [expr {min($index + 4, [llength $ladder] - 1)}]]
+      if {![$inst isDoNotTouch] && [regexp {^([A-Z]+x[0-9]+f?)(_.*)$} [$original getName] -> size suffix]} {
+        foreach ladder $ladders {
+          set index [lsearch -exact $ladder $size]
+          if {$index >= 0} {
+            set raised [lindex $ladder [expr {min($index + 4, [llength $ladder] - 1)}]]
+          }
         }
       }
       if {$raised eq "" || $raised eq $size || [[ord::get_db] findMaster $raised$suffix] eq "NULL"} {
-        puts "eco slew: [$inst getName] ([[$inst getMaster] getName]) is left as it is"
+        puts "eco slew: [$inst getName] ([$original getName]) is left as it is"
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $raised$suffix]
@@ -214,9 +268,9 @@ if {$round eq "clock"} {
       lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
     }
     set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
-    # A buffer's far half gets a copy of it on the same input, so that those loads see no extra stage; run
-    # 12's split put a buffer behind the driver instead and lost 14 ps of setup on the transmit outputs.
-    # Any other driver gets a buffer behind it.
+    # A buffer's far half gets a copy of it on the same input, so that those loads see no extra stage;
+    # a buffer behind the driver lost 14 ps of setup on the transmit outputs. Any other driver gets a
+    # buffer behind it.
     set master [$inst getMaster]
     set source $net
     if {[string match BUF* [$master getName]]} {
@@ -234,7 +288,7 @@ if {$round eq "clock"} {
 } else {
   repair_design -slew_margin 10 -cap_margin 10
   # Rebuffering builds each net's tree from its global route, and stops where that route reaches only
-  # some of the pins (RSZ-0074, run 15's second setup round); the round then sizes and swaps alone.
+  # some of the pins (RSZ-0074); the round then sizes and swaps alone.
   if {[catch {repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal} message]} {
     puts "eco $round: repair_timing stopped ($message), repaired again without buffering"
     repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
@@ -245,7 +299,8 @@ if {$round eq "clock"} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -254,13 +309,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
-      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $places $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set rerouted [[$iterm getNet] getName] 1
@@ -281,12 +337,20 @@ foreach name [dict keys $rerouted] {
   }
 }
 puts "eco $round: [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_${round}_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${stem}_congestion.rpt
 global_connect
 
-# The router can stop on a pin of an untouched cell that its moved neighbours left without an access point
-# (DRT-1231). That pin's net loses its wires as well, and the route starts again. A route that ends with
-# violations is done again from the global routes, with every signal wire removed.
+# The router can stop on a pin of an untouched cell that the new cells left without an access point
+# (DRT-1231). That pin's net loses its wires as well, and the route starts again.
+proc destroy_wires {name reason} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: $name routed again ($reason)"
+    return 1
+  }
+  return 0
+}
 proc route_eco {report} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 6} {incr attempt} {
@@ -298,11 +362,7 @@ proc route_eco {report} {
     foreach {line pin} $stuck {
       set slash [string last / $pin]
       set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: [$net getName] routed again for $pin"
+      destroy_wires [[$iterm getNet] getName] "access to $pin"
     }
   }
   if {$failed} {
@@ -312,25 +372,48 @@ proc route_eco {report} {
   return [lindex $counts end]
 }
 
-if {[route_eco $build/reports/eco_${round}_drc.rpt] > 0} {
-  puts "eco $round: violations left, every signal net routed again"
+# A route that ends with violations is done again with the wires of the nets in its markers removed, twice
+# at most, and then with every signal wire removed.
+set report $build/reports/${stem}_drc.rpt
+set violations [route_eco $report]
+for {set attempt 0} {$violations > 0 && $attempt < 2} {incr attempt} {
+  set file [open $report]
+  set markers [read $file]
+  close $file
+  set count 0
+  foreach {line sources} [regexp -all -inline -line {srcs:(.*)$} $markers] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      regsub {^net:} $source {} source
+      incr count [destroy_wires $source "$violations violations left"]
+    }
+  }
+  if {$count == 0} {
+    break
+  }
+  set violations [route_eco $report]
+}
+if {$violations > 0} {
+  puts "eco $round: $violations violations left, every signal net routed again"
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {[route_eco $build/reports/eco_${round}_drc.rpt] > 0} {
-    error "detailed routing left violations"
-  }
+  set violations [route_eco $report]
 }
-check_antennas -report_file $build/reports/eco_${round}_antennas.rpt
+if {$violations > 0} {
+  error "eco $round: detailed routing left $violations violations ($report)"
+}
+check_antennas -report_file $build/reports/${stem}_antennas.rpt
 if {![design_is_routed]} {
-  error "nets are left unrouted"
+  error "eco $round: nets are left unrouted"
 }
 
-write_db $output.odb
+# The router's patches are lost once parasitics are extracted, so the database is written first, under a
+# name that make does not take for the round's, and renamed once the parasitics are written.
+write_db $output.odb.part
 extract_routed $output.spef
-if {$round eq "clock"} {
-  set left [clock_slew_misses $clock_slew_target]
-  puts "eco clock: [llength [concat {*}[dict values $left]]] clock pins over $clock_slew_target ps after the round"
-}
+
+# The figures after the round are the next round's entry, since the constraints picked the registers of
+# the port budgets before the round's parasitics.
+file rename -force $output.odb.part $output.odb

@@ -3,17 +3,20 @@ source flow/scripts/backend.tcl
 set build $::env(FLOW_BUILD)
 set step $::env(FLOW_REPAIR)
 
-# Setup is repaired with the slow corner alone, because with two loaded the divided clock's latency mixes
-# the corners and repair chases clk_cfg paths that sign-off, one corner a session, does not see. Hold is
-# repaired with both, so that its buffers leave setup at the slow corner intact, and what that leaves is
-# repaired at the fast corner alone.
-load_design $::env(FLOW_IN) [dict get {setup SS hold {SS FF} fast FF recover SS} $step]
+# One corner a session, because with two loaded the divided clock's latency mixes the corners and repair
+# chases clk_cfg paths that sign-off, one corner a session, does not see. Setup is repaired at the slow
+# corner, hold at the fast one, and the setup that the hold buffers took is recovered at the slow corner.
+load_design $::env(FLOW_IN) [dict get {setup SS hold FF recover SS} $step]
+set_wire_models
+read_mode_constraints func
+estimate_parasitics -placement
+
+# The port budgets count from the register whose clock arrival lies nearest the mean when the constraints
+# are read, as sign-off picks it with the wires, so they are read again once the estimate is there.
 read_mode_constraints func
 set_dont_touch $cfg_clock_buffer
 hold_divider_path
-set_wire_models
 set_dont_use $dont_use
-estimate_parasitics -placement
 
 switch $step {
   setup {
@@ -21,7 +24,7 @@ switch $step {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 10 -repair_tns 100
   }
-  hold - fast {
+  hold {
     # scan enable is left free, so that the scan inputs get hold repair as well
     unset_case_analysis [get_ports scan_en]
 

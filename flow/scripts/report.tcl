@@ -7,14 +7,19 @@ set mode $::env(FLOW_MODE)
 file mkdir $build/reports
 set prefix $build/reports/${stage}_${mode}_$corner
 
-# One corner a session, as sign-off judges, with the routed parasitics where the stage has them.
+# One corner a session, as sign-off judges, with the routed parasitics where the stage has them. The
+# parasitics come before the constraints, as in sign-off, because the port budgets count from the register
+# whose clock arrival lies nearest the mean when the constraints are read. A placement estimate needs the
+# clocks, so the constraints are read again after it.
 load_design $::env(FLOW_DB) $corner
-read_mode_constraints $mode
 set_wire_models
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   read_spef $::env(FLOW_SPEF)
+  read_mode_constraints $mode
 } else {
+  read_mode_constraints $mode
   estimate_parasitics -placement
+  read_mode_constraints $mode
 }
 
 # slack

@@ -10,6 +10,9 @@ import sys
 INSERTION_PS = {"clk_core": 350.0, "clk_rx_e": 350.0, "clk_rx_w": 350.0, "clk_cfg": 420.0}
 SKEW_PS = 80.0
 JUDGED_CORNER = "SS"
+# sign-off holds the registers' clock pins to 60 ps at TT; the tree holds the macros' to the same bar
+CLOCK_SLEW_PS = 60.0
+CLOCK_SLEW_CORNER = "TT"
 BALANCED = ("register", "enable", "macro")
 
 
@@ -71,8 +74,22 @@ def report(data, judged):
     taps = [sink for sink in sinks if sink["kind"] == "divider"]
     for tap in taps:
         lines.append(f"The clk_cfg divider ({tap['pin']}) is clocked from the trunk root at {ps(tap['late'])} ps.")
-    slews = [sink["slew"] for sink in sinks if sink["kind"] in BALANCED]
-    lines.append(f"Worst clock pin slew: {ps(max(slews))} ps.")
+    slews = []
+    for kinds, label in ((("register", "enable"), "registers"), (("macro",), "macros")):
+        pins = [sink for sink in sinks if sink["kind"] in kinds]
+        if not pins:
+            failures.append(f"{corner}: no clock pin of the {label}")
+            continue
+        worst = max(pins, key=lambda sink: sink["slew"])
+        verdict = "shown"
+        if corner == CLOCK_SLEW_CORNER:
+            verdict = "met" if worst["slew"] <= CLOCK_SLEW_PS else "missed"
+            if verdict == "missed":
+                failures.append(f"{corner}: clock pin slew of the {label} {ps(worst['slew'])} ps at {worst['pin']} "
+                                f"(target {ps(CLOCK_SLEW_PS)})")
+        slews.append([label, len(pins), ps(worst["slew"]), worst["pin"],
+                      ps(CLOCK_SLEW_PS) if corner == CLOCK_SLEW_CORNER else "none", verdict])
+    lines += [table(["clock pins", "count", "worst slew (ps)", "at", "target (ps)", "result"], slews)]
     return "\n".join(lines), failures
 
 
@@ -86,7 +103,8 @@ def main():
                 f"Targets at {JUDGED_CORNER}: insertion "
                 + ", ".join(f"{clock} {ps(value)} ps" for clock, value in sorted(INSERTION_PS.items()))
                 + f", skew {ps(SKEW_PS)} ps in each domain with the bus flops and the macros' clock pins, and"
-                  " every enable meeting setup at its gate. Arrivals are the latest at each clock pin, from the"
+                  " every enable meeting setup at its gate; at {CLOCK_SLEW_CORNER}, clock pin slew of"
+                + f" {ps(CLOCK_SLEW_PS)} ps on the registers and the macros. Arrivals are the latest at each clock pin, from the"
                   " clock's port.", ""]
     failures = []
     judged = False

@@ -21,8 +21,9 @@ rename ::sta::set_driving_cell ::sta::set_driving_cell_skipped
 proc ::sta::set_driving_cell {args} {}
 rename ::set_driving_cell ""
 proc ::set_driving_cell {args} {}
-read_mode_constraints $mode
+# the parasitics before the constraints, as in sign-off, so that the port budgets count from its register
 extract_routed $views/${design}_$corner.spef
+read_mode_constraints $mode
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # AXI arcs
