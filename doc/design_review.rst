@@ -298,4 +298,6 @@ each seen to fail on a copy of the model with the faulty rule, a running
 hold-off ended by the reset value 0 of ``HOLDOFF`` and a guard that ignores
 the force. From release 1.1 the runs
 ``test=slip_fast`` and ``test=slip_slow`` of R2 and R4 are the two halves of
-``test=slip``.
+``test=slip``. From release 1.2 the force is part of the RTL itself, and every
+scenario above also runs at clk_core 0.8 ns with ``PACE`` at 25/40 (``make
+bench-fast``).

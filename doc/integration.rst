@@ -653,10 +653,13 @@ made as an ECO on release 1.0's routed database, and its LEF was byte-equal
 to release 1.0's.
 
 Release 1.2 is the same function, with the forced switch in the RTL, built
-again from RTL by the whole flow as a drop-in for release 1.1. For the chip:
+again from RTL by the whole flow as a drop-in for release 1.1. It is not yet
+built, so its views are not available; the README gives its state. For the
+chip:
 
 * Nothing changes at the pins. The outline and every pin's layer, rectangle
-  and order equal release 1.0's LEF (``make lef-check``).
+  and order must equal release 1.0's LEF, which ``make lef-check`` compares
+  in ``make signoff``.
 * ``CONTROL`` bits 8 and 9 behave as in release 1.1.
 * ``PACE`` is written as `Transmit pacing`_ gives, before the ports are
   enabled, wherever clk_core does not run at 1.125 GHz.

@@ -514,6 +514,11 @@ the window, because their write inputs need 50 ps of hold at every corner and
 their read data (218 ps from the clock pin in the typical model) starts some
 of the longest paths in the core domain.
 
+Each macro clock pin has an end buffer of its own beside it, outside the halo,
+and the wire from the tree runs to that buffer's input. The pin then sees the
+slew of a few microns of wire, and the trunk report holds it to 60 ps at TT,
+the bar that sign-off holds the registers' clock pins to.
+
 Crossings and resets
 --------------------
 

@@ -35,6 +35,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 22     ``3831826``  ECO final  +4.29     0.0       +4.01   0         0      10,801
 23     ``83603f9``  final      +15.07    0.0       +3.8    0         0      10,784
 23     ``83603f9``  ECO final  +4.29     0.0       +4.01   0         0      10,801
+24     ``5e7a54f``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
+25     ``5e7a54f``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -107,3 +109,9 @@ Records:
   and the ECO's; slack and hold are sign-off's, area sign-off's cell area plus
   the macros. The ECO's trunk report and layout equal run 22's
   (``trunk_report_22.rst``, ``layout_eco.png``).
+- ``flow_24.rst``: runs 24 and 25, release 1.2's first build (the forced
+  switch in the RTL, the flow faults fixed), which stopped in the ECO's hold
+  round on 54 routing violations; the fixes' figures before and after, and
+  what was tried on the hold round. Their slack and hold are those of the
+  routed database ahead of the ECO, from the flow's stage report, and the DRC
+  count is the hold round's.

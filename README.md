@@ -15,35 +15,48 @@ clock gating. The chip carries six instances.
 cells and fill light blue, scan flops and clock gates dark blue, macros grey,
 channel keep-outs hatched, pins red).*
 
-**Status: release 1.1 is commit `83603f9`, signed off: the forced switch,
-made as an ECO on release 1.0's routed database. Run 23, `make signoff` from
-a clean checkout of `83603f9` with an empty build folder, rebuilt release
-1.0 and applied the ECO, and both sign-offs ended `SIGNOFF PASS`, as did
-`signoff run signoff/oxheart_rpe-forced_switch.toml --release` on that build
-(`runs/release_1_1.rst`). Release 1.0 is commit `d89def5`. The figures of
-this README come from run 23 unless a row names another run; commits after
-`83603f9` change only this README and the records under `runs/`.**
+**Status: release 1.1 (commit `83603f9`, run 23) is the signed-off
+release. Release 1.2 is in progress and not built: the tree now holds one
+design with the forced switch in its RTL, the bench runs at two clk_core
+periods, and the flow faults of release 1.0 are fixed in the scripts, but the
+first build of release 1.2 (runs 24 and 25, `runs/flow_24.rst`) stopped in
+the ECO's hold round on 54 routing violations that no reroute removed, so
+release 1.2 has no figure past the route and no sign-off. The figures below
+are release 1.0's and 1.1's unless a row names another run; the README's
+state is that of the last commit that changes it.**
+
+## Releases
+
+| release | commit | what it is | rebuilt from a clean checkout with an empty build folder by | run |
+|---|---|---|---|---|
+| 1.0 | `d89def5` | the first release | `make signoff BACKEND_THREADS=7` | run 21, and again in run 23 |
+| 1.1 | `83603f9` | release 1.0 with the forced switch made as an ECO on its routed database (`eco/forced_switch.patch`, the ECO's make targets, scripts and sign-off configuration) | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8 ECO_THREADS=4` | run 23 |
+| 1.2 | not yet | the forced switch in the RTL and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8` | none yet (runs 24 and 25 stopped in the ECO) |
+
+Release 1.0's records are `runs/release_1.rst` and `runs/flow_21.rst`,
+release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`. The ECO's patch,
+make targets, scripts and sign-off configurations left the tree for release
+1.2 and stay in commit `83603f9`; the records of runs 21 to 23 name them as
+they were there.
 
 Release 1.0: `signoff run --release` on run 20 ended `SIGNOFF PASS` (29
 checks passed, in the func and shift modes at SS, TT and FF), as did run
 20's `make signoff` from a clean checkout of the release commit. Run 21,
 `make signoff` from a clean checkout of `d89def5` with an empty build folder,
-ended `SIGNOFF PASS` with run 18's figures, so the release rebuilds from its
-own checkout alone (`runs/flow_21.rst`). The trunk report met every target,
-and the final netlist's wrap latency is 7 cycles. The block is one flat
-level, so this flat timing is the sign-off timing itself. **RTL freeze** is
-at commit `60f7958` (`rtl/` has not changed since; release 1.1's RTL change
-is a patch), with the outline 156.978 um wide by 143.100 um high, 22,464 um2.
+ended `SIGNOFF PASS` with run 18's figures. The block is one flat level, so
+this flat timing is the sign-off timing itself. **RTL freeze** is at commit
+`60f7958`, with the outline 156.978 um wide by 143.100 um high, 22,464 um2.
+The forced switch is the one RTL change since, first as release 1.1's patch
+and from commit `32662cb` in `rtl/` itself; a further change needs a reason
+from a report, a review or a failing test.
 
 Run 18 is `make signoff` from a clean checkout of `d97c938` whose build
 folder was seeded with run 17's through the route stage. `signoff run
 --record` on run 18's build wrote the record, and the pending list was
-emptied (`d89def5`, the release commit). Run 20 is `make signoff` from a
-clean checkout of `d89def5` on a copy of run 18's build, with `signoff run
---release` beside it. The figures in the first table are run 18's, which
-runs 20, 21 and 23 gave again; the release record is `runs/release_1.rst`.
+emptied (`d89def5`, the release commit). The figures in the first table are
+run 18's, which runs 20, 21 and 23 gave again.
 
-## Targets and results
+## Targets and results (release 1.0)
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -81,23 +94,25 @@ The run table and the record of each run that decided something are in
 `CONTROL` bits 8 (`force_e`) and 9 (`force_w`) switch a span from software,
 as on its own signal fail but without the hold-off, so that a fibre can be
 worked on without being pulled (`doc/interface.rst`, `doc/protection.rst`).
-Release 1.0's `rtl/`, `tb/` and flow scripts are unchanged. The RTL and
-bench change is `eco/forced_switch.patch`, which make applies to a copy in
-`build/eco/src`, and the ECO is a chain of make targets on a copy of release
-1.0's final database: resynthesis of the patched copy with the frozen
+In release 1.1, release 1.0's `rtl/`, `tb/` and flow scripts were unchanged.
+The RTL and bench change was `eco/forced_switch.patch`, which make applied to
+a copy in `build/eco/src`, and the ECO was a chain of make targets on a copy
+of release 1.0's final database: resynthesis of the patched copy with the frozen
 settings, the changed registers' fan-in cones copied in by register name
 with the dead gates swept, the new flops stitched into a clk_cfg chain and
 hung on existing control leaves, placement with release 1.0's cells held,
 incremental routing, timing rounds that read the parasitics before the
-constraints, then fill, GDS and views. Its sign-off configuration is
+constraints, then fill, GDS and views. Its sign-off configuration was
 `signoff/oxheart_rpe-forced_switch.toml`, with a frozen table against release
-1.0's final database and its own goals.
+1.0's final database and its own goals. All of these are in commit
+`83603f9`, which rebuilds release 1.1.
 
 ![ECO layout](runs/layout_eco.png)
 
 *The ECO's layout (run 22's database, which run 23 rebuilt byte for byte),
 with the 480 cells that the ECO added marked in red (`make
-eco-layout-picture`); release 1.0's cells light blue, macros grey.*
+eco-layout-picture` in commit `83603f9`); release 1.0's cells light blue,
+macros grey.*
 
 Run 23 is release 1.1's release run (`runs/release_1_1.rst`, verdict lines
 in `runs/release_1_1_verdict.txt`): `make signoff BACKEND_THREADS=7
@@ -135,10 +150,65 @@ buffers and 26 resizes, which took setup to +4.1 ps in the round and +4.29
 ps at sign-off, and hold to +4.01 ps at FF.
 
 The ECO's goals were set before it ran, at twice the estimate that `make
-eco-estimate` gives from the patch's synthesized cones (449 cells added and
+eco-estimate` gave from the patch's synthesized cones (449 cells added and
 740 nets rerouted, so at most 898 and 1,480), with no release 1.0 cell moved.
 The frozen table's exceptions, the 271 cells that the patch sweeps and the
-two new flops, are generated from the patch (`make eco-frozen-list`).
+two new flops, were generated from the patch (`make eco-frozen-list`).
+
+## Release 1.2 (in progress)
+
+Release 1.2 is the same function with the forced switch in the RTL, built
+again from RTL by the whole flow as a drop-in for release 1.1: the same
+outline and pins, with release 1.0's flow faults fixed at their causes.
+
+- **One design.** `eco/forced_switch.patch` is applied to `rtl/`, `tb/` and
+  `design.json` (commit `32662cb`): the tree equals release 1.1's patched
+  copy file for file (`diff -r`), and synthesis gives release 1.1's
+  resynthesized netlist byte for byte (MD5 `f0b4940a`). The ECO's files left
+  the tree with it.
+- **The bench at any clk_core period.** clk_core takes `+period_ns` and the
+  receive clocks `+rx_period_ns` (1.279872 ns from `design.json`, in every
+  run's plusargs); the bench programs `PACE` to the ratio nearest the line
+  rate before traffic and after a control reset, and its pacer model and
+  counts follow it. The 12 runs pass at 0.888889 ns (`make bench`, and
+  sign-off's bench) and at 0.8 ns with `PACE` at 25/40 (`make bench-fast`,
+  in CI); both give 4.000 blocks per cycle and a worst wrap latency of 7
+  cycles, and both targets fail below 4 or above 8. Each new check was seen
+  failing on a broken copy (wrong or missing `PACE` write, a pacer fixed at
+  36, missing or unreadable figures, figures off the goals). The PACE rule
+  is in `doc/integration.rst`.
+- **Parasitics before constraints** in repair, stage reports, ECO rounds and
+  views. On release 1.0's final database the stage report now gives
+  sign-off's figures (setup SS +15.1 ps, FF +101.1 ps) where it gave +14.0
+  and +115.2 ps; the worst hold at FF is +3.8 ps in both orders and at
+  sign-off.
+- **One corner a session** in every repair and ECO round (setup and slew at
+  SS, hold at FF, slew again at FF, clock pins at TT), so no round mixes the
+  divided clk_cfg's latency between corners or prints a figure that
+  sign-off does not see.
+- **The slew round** in the flow's `eco.tcl` is the mended one (no stale
+  driver size, no do-not-touch edits), and the clock pin kinds come from one
+  procedure; in release 1.0's runs the round raised no driver, so neither
+  fault acted there.
+- **Macro clock pins.** Each has an end buffer beside it from the tree. On
+  the routed database their slew at TT is 19.6 to 21.6 ps (run 24), where
+  release 1.0's was 30.5 to 88.8 ps. The trunk report lists the macros' and
+  the registers' worst clock pin slew and fails above 60 ps at TT (it fails
+  on release 1.0's layout, 88.8 ps).
+- **Drop-in.** `make lef-check` compares the views' LEF with release 1.0's
+  outline and every pin's layer, rectangle and order
+  (`flow/oxheart_rpe_pins.txt`, generated from release 1.0's LEF by `make
+  lef-reference`); it was seen failing on a moved and on a missing pin.
+
+Open: runs 24 and 25 (`runs/flow_24.rst`) stopped in the ECO's hold round.
+The round added 108 hold buffers at FF for 24 scan-path endpoints (worst
+-7.0 ps after the route); the detailed router then lost the access points of
+three untouched scan flops' SE and SI pins, and ended at 54 violations by
+the new buffers' nets that two reroutes of the marked nets and a reroute of
+every signal net left as they were. What was tried since is under Open
+below. So release 1.2 has no layout, no views, no hold or setup figure after
+the ECO, no LEF comparison and no sign-off yet; the setup (+15.07 ps for 1.0, +4.29 ps for 1.1) and FF hold
+(+4.01 ps for 1.1) that it is to be set beside are in the table above.
 
 ## What is closed and what is open
 
@@ -197,9 +267,9 @@ Closed (release 1.1, the forced switch):
 - The patch (`eco/forced_switch.patch`): RTL and bench, with the run
   `test=forced_switch` (17 scenarios; each check seen failing on a broken RTL
   copy) and `test=slip` in place of `slip_fast` and `slip_slow`, since the
-  sign-off tool allows twelve runs. CI runs the patched copy's bench and
-  coverage, and mutants drawn only in the four modules that the patch changes
-  (28 of 30 and 19 of 20 caught).
+  sign-off tool allows twelve runs. Release 1.1's CI ran the patched copy's
+  bench and coverage, and mutants drawn only in the four modules that the
+  patch changes (28 of 30 and 19 of 20 caught).
 - The ECO as make targets on release 1.0's database, with its own sign-off
   configuration, frozen table and goals. On run 22's database its sign-off
   with `--record` ended `SIGNOFF PASS` (29 checks, func and shift at SS, TT
@@ -219,43 +289,74 @@ Closed (release 1.1, the forced switch):
   target, and the netlist wrap latency is 7 cycles for signal fail and for
   the force (`runs/release_1_1.rst`).
 
+Closed for release 1.2 (in the tree; not yet on a built layout):
+
+- One design: the forced switch in `rtl/`, the tree equal to release 1.1's
+  patched copy, and synthesis equal to its resynthesis byte for byte.
+- The bench at any clk_core period, with `make bench-fast` at 0.8 ns in CI.
+- The flow faults: parasitics before constraints, one corner a session, the
+  mended slew round in the flow's `eco.tcl`, the macros' clock pin end
+  buffers, the trunk report's clock pin slew bar, and `make lef-check`
+  (figures in `Release 1.2` above and in `runs/flow_24.rst`).
+
 Open, and weaknesses found:
 
-- Nothing of issue 14 is open. The weaknesses below stay listed.
-- The ECO copies each changed register's cone whole and shares no gate with
-  release 1.0's surviving logic: 446 gates where a hand-made patch needs far
-  fewer, and copies of the core and control reset gates on the reset input
-  buffers, which take the worst setup from +15.1 ps to +4.3 ps (on `rst_cfg_n`
-  to the clk_cfg reset synchronizer).
-- The detailed router rewires about 160 nets that the ECO did not touch,
-  two clock leaves among them (wires only; the frozen clock tree check
-  compares cells, places and sinks).
-- The ECO's hold and slew rounds load SS and FF in one session, where the
-  divided clk_cfg takes a latency mixed from both corners: they print a setup
-  miss of 34.4 ps at SS on `u_control_registers.axi_rdata[2]_reg` that the
-  setup round (SS alone, +4.1 ps) and sign-off (+4.29 ps) do not see. The
-  rounds repair setup only in the SS session, so the figure is printed and
-  not acted on, but the printed line is misleading.
-- The frozen flow's repairs after the tree and its stage reports
-  (`repair.tcl`, `report.tcl`) read the constraints before the parasitics, so
-  the register that the input budgets count from is picked without wires,
-  while sign-off picks it with them (run 17's ECO timed every input port
-  11.5 ps more kindly at FF than sign-off). The ECO's own rounds read the
-  parasitics first; release 1.0's flow stays as it was built, and the
-  parasitics-first change of `88d2e54` was taken out of it (`7de2d66`).
-- The macros' clock pins carry 55 to 89 ps of slew at TT (the trunk report's
-  worst clock pin slew, 88.8 ps, is a macro's `rclk`). Sign-off limits only
-  the registers' clock pins, and the macros' Liberty limits pass; the wire
-  from each macro's balance buffer to its pin is long and was not buffered.
-- Two mutants survive in release 1.0's draw, and no test can catch them: a
-  reset term of the loopback gate enable (the loopback region has no register
-  with a reset, and every looped lane is reloaded at least three edges after
-  its gate opens), and the one-edge lag of the restart hold copy on the AXI
-  outputs (the interface allows either edge). The draw in the changed modules
-  leaves three: the same loopback reset term, clk_cfg inverted on port w's
-  receive-reset synchronizer (half a clk_cfg cycle on a status whose latency
-  the specification leaves free), and one bit of the loopback hold count
-  inverted while idle (extra clock edges on registers that are unused then).
+- Release 1.2 is not built. Its first build stopped in the ECO's hold round
+  on 54 routing violations by the new hold buffers' nets (`runs/flow_24.rst`).
+  Two attempts did not clear them: the legalizer's padding crashes this
+  OpenROAD, and sliding each new cell to leave a site free on each side (a
+  trial on run 24's database, not committed) left 40. A third, a fresh global
+  and detailed route of the whole block after the round's placement, is
+  being tried; release 1.2's release run, its views, LEF comparison,
+  sign-off and the record follow once the round routes clean.
+- Found by the bench at clk_core periods other than the two it runs (1.0 ns
+  and 0.853 ns): enabling a port can count one BIP-8 errored calendar on a
+  clean stream. The receive gate freezes the write side with its BIP-8 check
+  armed, and the first calendar start after the enable can then meet
+  position 9. The specification exempts only the calendar after a reset or a
+  loss of alignment. The two required periods happen to avoid the phase,
+  but the receive clock's phase is free in the chip, so this is a design
+  fault to fix under the RTL freeze rule (its failing case is a bench run at
+  1.0 ns); it is not fixed.
+- With the receive clocks at their own period (1.279872 ns, 100 ppm fast of
+  the line rate), every run except `test=slip` sees a free-running neighbour
+  rather than a frequency-locked one; `test=slip` takes its offsets from the
+  line rate. A `PACE` write with only the numerator byte strobed is never
+  made (`rtl/rpe_control.sv`, one of the lines that coverage does not
+  reach), and the pacer-stop step's overrun estimate is within 5 of its
+  tolerance of 6 at both periods.
+- Release 1.1's ECO copies each changed register's cone whole and shares no
+  gate with release 1.0's surviving logic: 446 gates where a hand-made patch
+  needs far fewer, and copies of the core and control reset gates on the
+  reset input buffers, which take the worst setup from +15.1 ps to +4.3 ps
+  (on `rst_cfg_n` to the clk_cfg reset synchronizer). Release 1.2 builds the
+  logic from RTL instead.
+- In release 1.1 the detailed router rewired about 160 nets that the ECO did
+  not touch, two clock leaves among them (wires only; the frozen clock tree
+  check compares cells, places and sinks).
+- Release 1.1's ECO hold and slew rounds loaded SS and FF in one session and
+  printed a setup miss of 34.4 ps at SS on
+  `u_control_registers.axi_rdata[2]_reg` that sign-off (+4.29 ps) does not
+  see. Release 1.0's flow did the same in its hold repair and its hold and
+  slew rounds, and read the constraints before the parasitics in its repairs
+  and stage reports. Both are fixed in the scripts for release 1.2 and stay
+  in the released layouts of 1.0 and 1.1.
+- The macros' clock pins carry 55 to 89 ps of slew at TT in releases 1.0 and
+  1.1 (the trunk report's worst clock pin slew, 88.8 ps, is a macro's `rclk`,
+  and the new trunk report fails on it). Sign-off limits only the registers'
+  clock pins, and the macros' Liberty limits pass. Release 1.2's tree gives
+  19.6 to 21.6 ps on the routed database (run 24).
+- Two mutants survive in the draw over all modules, and no test can catch
+  them (again in the draw on this tree, `make ci`'s mutants: 96.7% and
+  95.0%): a reset term of the loopback gate enable (the loopback region has
+  no register with a reset, and every looped lane is reloaded at least three
+  edges after its gate opens), and the one-edge lag of the restart hold copy
+  on the AXI outputs (the interface allows either edge). Release 1.1's draw
+  in the changed modules left three: the same loopback reset term, clk_cfg
+  inverted on port w's receive-reset synchronizer (half a clk_cfg cycle on a
+  status whose latency the specification leaves free), and one bit of the
+  loopback hold count inverted while idle (extra clock edges on registers
+  that are unused then).
 - The forced switch fault of a force not gated to 0 during a control reset
   is not caught by the bench: its only effect is one cycle of WAIT inside
   the reset, which no port shows.
@@ -263,15 +364,12 @@ Open, and weaknesses found:
   17 rules that stock blocks break too are not judged by the tool.
 - Hold at the fast corner is +3.8 ps in release 1.0 and +4.0 ps in release
   1.1 (run 23), the least margin of any check.
-- The duplicates tool pairs the ECO's round script with the frozen `eco.tcl`
-  and the ECO's stream rule with `mk/backend.mk`'s; the frozen files may not
-  change, so the shared code cannot be moved out of them. It also finds short
-  repeats inside the new ECO scripts and the reference model's tests.
-- The slew round that the ECO took over from the frozen `eco.tcl` had two
-  faults, a driver "raised" to a stale size from the previous net and edits
-  of cells marked do-not-touch. Both are mended in the ECO's round script and
-  stay in the frozen `eco.tcl`; whether they acted in release 1.0's runs was
-  not traced.
+- The legalizer of this OpenROAD ends with signal 11 in
+  `dpl::PlacementDRC::checkPadding` when placement padding is set by
+  instance or by master and cells are locked (run 24's hold round).
+- `duplicates` finds no repeated block in the flow's Tcl scripts; it pairs
+  short stretches of the floorplan and views checks, and of the simulation
+  benches, and the reference model's tests.
 - The build machine was replaced after run 16, and run 16's build and logs
   were lost; its figures in `runs/flow_13.rst` were taken from its log before
   that, and run 17 repeated it exactly.
@@ -283,42 +381,35 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs `signoff run signoff/oxheart_rpe.toml --only lock,design,coverage,mutants`,
-the reference model's self-test, the flow through placement with its checks
-and the feed-point check (`make flow-ci`), `signoff run --only
-bench,placement,goals` on the placed database (the goals need the bench's
-figures and the die area), `signoff run --early` on the placed database, and
-the floorplan and scan check (`flow/scripts/check_floorplan.py`). For
-release 1.1 it applies the patch (`make eco-source`) and runs `signoff run
-signoff/oxheart_rpe-forced_switch.toml --only lock,design,bench,coverage` on
-the patched copy and `signoff run
-signoff/oxheart_rpe-forced_switch-changed.toml --only mutants`, which draws
-mutants only in the modules that the patch changes. Other targets:
+the 12 bench runs at clk_core 0.8 ns with their goal check (`make
+bench-fast`), the reference model's self-test, the flow through placement
+with its checks and the feed-point check (`make flow-ci`), `signoff run
+--only bench,placement,goals` on the placed database (the goals need the
+bench's figures and the die area), `signoff run --early` on the placed
+database, and the floorplan and scan check (`flow/scripts/check_floorplan.py`).
+Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the 12 bench runs in Verilator, outside sign-off |
+| `make bench` | the 12 bench runs in Verilator at design.json's clk_core period, outside sign-off, with the goal check |
+| `make bench-fast` | the same runs at clk_core 0.8 ns (`BENCH_FAST_PERIOD_NS`), `PACE` at 25/40 |
 | `make model` | the Murphi models (needs `rumur` from apt) |
 | `make synth floorplan pdn place` | the flow stages, each rerun only when its inputs' content changes |
 | `make four-state` | the four-state simulation of the RTL in Icarus |
 | `make scan-sim` | the scan shift simulation of the stitched netlist |
 | `make cts route eco finish views trunk-report` | the backend stages, each rerun only when its inputs' content changes |
+| `make lef-check` | the views' LEF against release 1.0's outline and pins (`make lef-reference` writes `flow/oxheart_rpe_pins.txt` from a LEF) |
 | `make layout-picture` | the README's picture, from the final layout |
 | `make feed-points` | writes `signoff/oxheart_rpe.feed.toml`, the supplies' feed points, from the grid (`make feed-check` compares) |
 | `make grid-drop` | static drop estimate of the placed grid, for grid design ahead of routing |
-| `make wrap-latency` | the worst wrap latency that the final netlist's gate-level runs printed in the last sign-off |
-| `make eco-source eco-synth eco-estimate` | the patched copy, its synthesis with the frozen settings, and the ECO's estimate from the changed cones |
-| `make eco-patch eco-route eco-rounds eco-finish eco-views` | the ECO's stages on a copy of release 1.0's final database, each rerun only when its inputs' content changes |
-| `make eco-frozen-list` | writes the frozen table's exceptions from the patch (`make eco-frozen-check` compares) |
-| `make eco-layout-picture` | the ECO's layout picture with its new cells marked |
-| `make signoff-eco` | the ECO's layout and views, its frozen-list check, trunk report, scan shift, four-state, floorplan and views checks, its whole `signoff run`, and its netlist wrap latency for signal fail and the force |
-| `make signoff` | everything to GDS and views, the trunk report, the feed check, the scan shift and four-state simulations of the final netlist, the floorplan check of the placed and final layout, the views check, the whole `signoff run`, and the netlist wrap latency; then `make signoff-eco` |
+| `make wrap-latency` | the worst wrap latency that the final netlist's gate-level runs printed in the last sign-off, with signal fail (`test=wrap_east`) and the force (`test=forced_switch`) required |
+| `make signoff` | everything to GDS and views, the trunk report, the feed check, the scan shift and four-state simulations of the final netlist, the floorplan check of the placed and final layout, the views check, the LEF comparison, the whole `signoff run`, and the netlist wrap latency |
 
 Build outputs go to `build/`. The backend's thread count is pinned by
-`BACKEND_THREADS` (8 unless given); runs 15 to 20 used 7, and release 1.0
-is rebuilt with `make signoff BACKEND_THREADS=7` from a clean checkout of
-`d89def5`. The ECO's sessions take `ECO_THREADS` (4 unless given); release
-1.1 is rebuilt with `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8
-ECO_THREADS=4` from a clean checkout of `83603f9` (run 23).
+`BACKEND_THREADS` (8 unless given); runs 15 to 25 used 7. Release 1.0 is
+rebuilt with `make signoff BACKEND_THREADS=7` from a clean checkout of
+`d89def5`, and release 1.1 with `make signoff BACKEND_THREADS=7
+SIGNOFF_CORES=8 ECO_THREADS=4` from a clean checkout of `83603f9` (run 23).
 
 ## Tools
 
