@@ -283,3 +283,45 @@ proc write_clock_arrivals {file corner} {
     $corner [join $rows ",\n"] [join $enables ",\n"]]
   close $out
 }
+
+# A global route of the whole block. A macro pin whose centre lies exactly on a routing cell edge gets its
+# guide in the cell that its access point is not in, and detailed routing then ends on it (DRT-0206). The
+# cell grid is offset, and the design routed again, until no pin centre lies on a cell edge. The offset is
+# returned for keep_cell_grid.
+proc global_route_offset {report} {
+  set block [ord::get_db_block]
+  global_route -congestion_report_file $report -verbose
+  lassign [[$block getGCellGrid] getGridPatternY 0] cell_origin cell_count cell_step
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+          lappend centres [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set offset $cell_origin
+  while {[llength [lsearch -all -exact [lmap centre $centres {expr {($centre - $offset) % $cell_step}}] 0]]} {
+    incr offset
+  }
+  if {$offset != $cell_origin} {
+    puts "routing cell grid offset by $offset dbu in y"
+    global_route -grid_origin [list 0 $offset] -congestion_report_file $report -verbose
+  }
+  return $offset
+}
+
+# The database keeps the cell grid of the first global route, which the detailed router reads, so it is
+# given the offset one.
+proc keep_cell_grid {offset} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  lassign [$grid getGridPatternX 0] grid_x grid_x_count grid_x_step
+  lassign [$grid getGridPatternY 0] grid_y grid_y_count grid_y_step
+  if {$grid_y != $offset} {
+    $grid resetGrid
+    $grid addGridPatternX $grid_x $grid_x_count $grid_x_step
+    $grid addGridPatternY $offset $grid_y_count $grid_y_step
+  }
+}

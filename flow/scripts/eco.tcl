@@ -372,11 +372,10 @@ proc route_eco {report} {
   return [lindex $counts end]
 }
 
-# A route that ends with violations is done again with the wires of the nets in its markers removed, twice
-# at most, and then with every signal wire removed.
+# A route that ends with violations is done again once with the wires of the nets in its markers removed.
 set report $build/reports/${stem}_drc.rpt
 set violations [route_eco $report]
-for {set attempt 0} {$violations > 0 && $attempt < 2} {incr attempt} {
+for {set attempt 0} {$violations > 0 && $attempt < 1} {incr attempt} {
   set file [open $report]
   set markers [read $file]
   close $file
@@ -392,13 +391,18 @@ for {set attempt 0} {$violations > 0 && $attempt < 2} {incr attempt} {
   }
   set violations [route_eco $report]
 }
+
+# Then the whole block is routed afresh, global routes included: run 24's hold round ended at 54 violations
+# by its new buffers' nets whether the marked nets (twice) or every signal net were routed again within
+# the old global routes, and at none once routed from new ones.
 if {$violations > 0} {
-  puts "eco $round: $violations violations left, every signal net routed again"
+  puts "eco $round: $violations violations left, the block routed again from a new global route"
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  keep_cell_grid [global_route_offset $build/reports/${stem}_congestion.rpt]
   set violations [route_eco $report]
 }
 if {$violations > 0} {

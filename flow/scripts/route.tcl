@@ -22,30 +22,7 @@ if {[llength $off_track]} {
 # global route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
-
-# A macro pin whose centre lies exactly on a routing cell edge gets its guide in the cell that its access
-# point is not in, and detailed routing then ends on it (DRT-0206). The cell grid is offset, and the
-# design routed again, until no pin centre lies on a cell edge.
-lassign [[$block getGCellGrid] getGridPatternY 0] cell_origin cell_count cell_step
-set centres {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
-        lappend centres [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-      }
-    }
-  }
-}
-set offset $cell_origin
-while {[llength [lsearch -all -exact [lmap centre $centres {expr {($centre - $offset) % $cell_step}}] 0]]} {
-  incr offset
-}
-if {$offset != $cell_origin} {
-  puts "routing cell grid offset by $offset dbu in y"
-  global_route -grid_origin [list 0 $offset] -congestion_report_file $build/reports/route_congestion.rpt -verbose
-}
+set offset [global_route_offset $build/reports/route_congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -73,16 +50,7 @@ if {$stop_after_global} {
 }
 
 # detailed route
-# The database keeps the cell grid of the first global route, which the detailed router reads, so it is
-# given the offset one.
-set grid [$block getGCellGrid]
-lassign [$grid getGridPatternX 0] grid_x grid_x_count grid_x_step
-lassign [$grid getGridPatternY 0] grid_y grid_y_count grid_y_step
-if {$grid_y != $offset} {
-  $grid resetGrid
-  $grid addGridPatternX $grid_x $grid_x_count $grid_x_step
-  $grid addGridPatternY $offset $grid_y_count $grid_y_step
-}
+keep_cell_grid $offset
 
 # The kit has no antenna rules, so there is nothing for repair_antennas to do; check_antennas still runs.
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
