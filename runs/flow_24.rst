@@ -124,8 +124,20 @@ What was tried:
   ended at 40 violations (20 shorts, 15 end-of-line keep-outs, 2 spacings,
   2 cut spacings, 1 end-of-line spacing), again by the new buffers' nets.
 
+- A fresh global route and a detailed route of the whole block after the
+  round's placement (a trial script on run 24's database, 12 threads, about
+  26 minutes): every signal net's wires were removed, the global route was
+  made again with the flow's own layer adjustments and cell grid offset, and
+  the detailed router ended at 0 violations.
+
 The flops whose pins lost their access points have no new buffer within
-0.6 um, so the cause is not only the buffers' places. This item is open.
+0.6 um, so the cause is not only the buffers' places. The third attempt
+became the flow's rule (commit ``b809171``): an ECO round routes the marked
+nets once, and where violations stay it routes the whole block from a new
+global route; the global route with its cell grid offset and the kept grid
+are procs that ``route.tcl`` and ``eco.tcl`` share. The trial's later rounds
+and a whole build with the rule had not run when this record was written;
+the release run that follows is the first.
 
 Failed or unchecked
 -------------------

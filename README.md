@@ -306,9 +306,10 @@ Open, and weaknesses found:
   Two attempts did not clear them: the legalizer's padding crashes this
   OpenROAD, and sliding each new cell to leave a site free on each side (a
   trial on run 24's database, not committed) left 40. A third, a fresh global
-  and detailed route of the whole block after the round's placement, is
-  being tried; release 1.2's release run, its views, LEF comparison,
-  sign-off and the record follow once the round routes clean.
+  and detailed route of the whole block after the round's placement, ended at
+  0 violations on run 24's database and is the flow's rule since commit
+  `b809171`; no whole build has run with it yet, so release 1.2's release
+  run, its views, LEF comparison, sign-off and the record are still open.
 - Found by the bench at clk_core periods other than the two it runs (1.0 ns
   and 0.853 ns): enabling a port can count one BIP-8 errored calendar on a
   clean stream. The receive gate freezes the write side with its BIP-8 check
