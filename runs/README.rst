@@ -37,6 +37,7 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 23     ``83603f9``  ECO final  +4.29     0.0       +4.01   0         0      10,801
 24     ``5e7a54f``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
 25     ``5e7a54f``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
+26     ``b809171``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -115,3 +116,9 @@ Records:
   what was tried on the hold round. Their slack and hold are those of the
   routed database ahead of the ECO, from the flow's stage report, and the DRC
   count is the hold round's.
+- ``flow_26.rst``: run 26, ``make signoff`` from a clean checkout of
+  ``b809171`` with an empty build folder, the candidate release run of
+  release 1.2, which stopped in the ECO's hold round on the same 54 routing
+  violations after the whole block was routed again from a new global
+  route; its slack and hold are the routed database's ahead of the ECO, from
+  the flow's stage report, and the DRC count is the hold round's.

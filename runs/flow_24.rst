@@ -101,9 +101,11 @@ route missed by 1.2 ps on one path. The clock round found nothing to mend.
 The hold round
 --------------
 
-At FF the hold round added 108 hold buffers for 24 failing endpoints (the
-SI pins of scan flops, worst -7.0 ps) and legalized them without moving any
-other cell. The detailed router then stopped three times on pins of
+At FF the hold round found 108 endpoints within its margin, 24 of them
+failing (the SI pins of scan flops, worst -7.0 ps), and legalized its new
+cells without moving any other cell. (This record first gave the 108 as
+hold buffers; run 26's log, whose figures equal run 24's up to this round,
+shows 43 buffers inserted and 108 cells legalized: ``flow_26.rst``.) The detailed router then stopped three times on pins of
 untouched scan flops without an access point (DRT-1231), whose nets the
 round unwires and routes again, and ended at 54 violations (22 shorts, 21
 end-of-line keep-outs, 9 spacings, 2 cut spacings on M2, M3 and V5), most
@@ -119,7 +121,7 @@ What was tried:
   ``dpl::PlacementDRC::checkPadding`` once cells are locked.
 - Sliding each moved cell along its row, after legalization, to the nearest
   place within 20 sites that leaves a site free on each side (a trial
-  script on run 24's database, not committed): 57 of the 108 buffers slid,
+  script on run 24's database, not committed): 57 of the 108 legalized cells slid,
   2 found no such place, and the route stopped on the same three pins and
   ended at 40 violations (20 shorts, 15 end-of-line keep-outs, 2 spacings,
   2 cut spacings, 1 end-of-line spacing), again by the new buffers' nets.
@@ -136,8 +138,9 @@ became the flow's rule (commit ``b809171``): an ECO round routes the marked
 nets once, and where violations stay it routes the whole block from a new
 global route; the global route with its cell grid offset and the kept grid
 are procs that ``route.tcl`` and ``eco.tcl`` share. The trial's later rounds
-and a whole build with the rule had not run when this record was written;
-the release run that follows is the first.
+and a whole build with the rule had not run when this record was written.
+Run 26, the first whole build with the rule, ended the round at the same
+54 violations (``flow_26.rst``).
 
 Failed or unchecked
 -------------------

@@ -18,9 +18,10 @@ channel keep-outs hatched, pins red).*
 **Status: release 1.1 (commit `83603f9`, run 23) is the signed-off
 release. Release 1.2 is in progress and not built: the tree now holds one
 design with the forced switch in its RTL, the bench runs at two clk_core
-periods, and the flow faults of release 1.0 are fixed in the scripts, but the
-first build of release 1.2 (runs 24 and 25, `runs/flow_24.rst`) stopped in
-the ECO's hold round on 54 routing violations that no reroute removed, so
+periods, and the flow faults of release 1.0 are fixed in the scripts, but
+every build of release 1.2 (runs 24 and 25, `runs/flow_24.rst`, and run 26,
+the candidate release run of `b809171`, `runs/flow_26.rst`) stopped in the
+ECO's hold round on 54 routing violations that no reroute removed, so
 release 1.2 has no figure past the route and no sign-off. The figures below
 are release 1.0's and 1.1's unless a row names another run; the README's
 state is that of the last commit that changes it.**
@@ -31,7 +32,7 @@ state is that of the last commit that changes it.**
 |---|---|---|---|---|
 | 1.0 | `d89def5` | the first release | `make signoff BACKEND_THREADS=7` | run 21, and again in run 23 |
 | 1.1 | `83603f9` | release 1.0 with the forced switch made as an ECO on its routed database (`eco/forced_switch.patch`, the ECO's make targets, scripts and sign-off configuration) | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8 ECO_THREADS=4` | run 23 |
-| 1.2 | not yet | the forced switch in the RTL and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8` | none yet (runs 24 and 25 stopped in the ECO) |
+| 1.2 | not yet | the forced switch in the RTL and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8` | none yet (runs 24, 25 and 26 stopped in the ECO's hold round) |
 
 Release 1.0's records are `runs/release_1.rst` and `runs/flow_21.rst`,
 release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`. The ECO's patch,
@@ -200,13 +201,14 @@ outline and pins, with release 1.0's flow faults fixed at their causes.
   (`flow/oxheart_rpe_pins.txt`, generated from release 1.0's LEF by `make
   lef-reference`); it was seen failing on a moved and on a missing pin.
 
-Open: runs 24 and 25 (`runs/flow_24.rst`) stopped in the ECO's hold round.
-The round added 108 hold buffers at FF for 24 scan-path endpoints (worst
--7.0 ps after the route); the detailed router then lost the access points of
-three untouched scan flops' SE and SI pins, and ended at 54 violations by
-the new buffers' nets that two reroutes of the marked nets and a reroute of
-every signal net left as they were. What was tried since is under Open
-below. So release 1.2 has no layout, no views, no hold or setup figure after
+Open: runs 24, 25 and 26 (`runs/flow_24.rst`, `runs/flow_26.rst`) stopped
+in the ECO's hold round. The round found 108 endpoints within its 4 ps
+margin at FF, 24 of them failing (scan flops' SI pins, worst -7.0 ps after
+the route), and added 43 hold buffers; the detailed router then lost the
+access points of three untouched scan flops' SE and SI pins, and ended at 54
+violations by the new buffers' nets, which reroutes of the marked nets, of
+every signal net, and (run 26) of every signal net from a new global route
+left as they were. What was tried is under Open below. So release 1.2 has no layout, no views, no hold or setup figure after
 the ECO, no LEF comparison and no sign-off yet; the setup (+15.07 ps for 1.0, +4.29 ps for 1.1) and FF hold
 (+4.01 ps for 1.1) that it is to be set beside are in the table above.
 
@@ -301,15 +303,20 @@ Closed for release 1.2 (in the tree; not yet on a built layout):
 
 Open, and weaknesses found:
 
-- Release 1.2 is not built. Its first build stopped in the ECO's hold round
-  on 54 routing violations by the new hold buffers' nets (`runs/flow_24.rst`).
-  Two attempts did not clear them: the legalizer's padding crashes this
-  OpenROAD, and sliding each new cell to leave a site free on each side (a
-  trial on run 24's database, not committed) left 40. A third, a fresh global
-  and detailed route of the whole block after the round's placement, ended at
-  0 violations on run 24's database and is the flow's rule since commit
-  `b809171`; no whole build has run with it yet, so release 1.2's release
-  run, its views, LEF comparison, sign-off and the record are still open.
+- Release 1.2 is not built (`signoff/pending`, row
+  `release-1.2:eco-hold-round`). Its builds stopped in the ECO's hold round
+  on 54 routing violations by the new hold buffers' nets (`runs/flow_24.rst`,
+  `runs/flow_26.rst`). Three attempts in the round did not clear them: the
+  legalizer's padding crashes this OpenROAD; sliding each new cell to leave a
+  site free on each side (a trial on run 24's database, not committed) left
+  40, the best figure; and a fresh global and detailed route of the whole
+  block after the round's placement, which ended at 0 in a trial on run 24's
+  database whose script was lost with the machine, ended at the same 54 when
+  the flow ran it in run 26 (commit `b809171`, still in `eco.tcl`). The
+  violations stand at the same places whatever the routes, so they follow
+  from where the new buffers stand. A fourth approach, at the cause, is
+  under trial: FILL_TRIAL_27. Release 1.2's release run, its views, LEF
+  comparison, sign-off and the record are still open.
 - Found by the bench at clk_core periods other than the two it runs (1.0 ns
   and 0.853 ns): enabling a port can count one BIP-8 errored calendar on a
   clean stream. The receive gate freezes the write side with its BIP-8 check
