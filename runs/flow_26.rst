@@ -67,6 +67,45 @@ it failed. The trial that led to it ended at 0 violations on run 24's
 database; its script was in a scratch folder that did not survive the
 machine, so what it did differently from ``eco.tcl`` is not known.
 
+Trial 27: the scan inputs' hold margin before the route
+--------------------------------------------------------
+
+The 24 endpoints that the route left failing at FF are scan flops' SI pins,
+whose launching flop hangs on another clock leaf: the route moved their
+hold by up to 12 ps from the placement estimate on which the tree's hold
+repair worked with its 5 ps margin. The flow's ``repair.tcl`` already holds
+the block's data inputs to 12 ps more for the same reason (runs 8 and 9). A
+trial (run 27, not committed: a scratch copy of ``repair.tcl`` and
+``route.tcl`` run by hand on run 26's database after the tree's setup
+repair, 14 threads) repaired hold as the flow does and then once more with
+a margin of 17 ps on the SI pins alone (every other input pin and the
+outputs set aside for hold), then recovered setup and routed:
+
+==============================  ==================  ====================
+figure                          run 26              trial 27
+==============================  ==================  ====================
+hold buffers of the SI pass     none                3,791 (+2.5% area)
+cells after the tree            53,135              56,926
+tree, setup SS / hold FF        +11.3 / +5.0 ps     +11.3 / +3.5 ps
+global route, setup SS          +1.5 ps             -11.2 ps
+global route, wire length       730,249 um          736,642 um
+route, setup SS                 -45.8 ps (37)       -8.4 ps (7)
+route, hold FF                  -7.0 ps (24)        -2.2 ps (1)
+route, violations, overflow     0, 0                0, 0
+==============================  ==================  ====================
+
+The route left one hold miss at FF (-2.2 ps, the same SI endpoint,
+``u_receive_e_handshake.destination_data[56]_reg``, that was worst in run
+26) where run 26 left 24, and 7 setup misses at SS (-8.4 ps) where run 26
+left 37 (-45.8 ps), with no routing violation; the tree, the repairs and
+the route took 54 minutes. So a hold round after this route would have one
+failing endpoint to mend instead of 24. The cost is 3,791 hold
+buffers, 2.5% of the cell area, at a margin applied to every SI pin; the
+trial did not go on to the ECO rounds, so whether they then route clean is
+not known. A margin only as large as the route's loss needs, or a scan order
+that keeps launching and capturing flops on one leaf, would cost less; neither
+was tried.
+
 Failed or unchecked
 -------------------
 

@@ -314,8 +314,13 @@ Open, and weaknesses found:
   database whose script was lost with the machine, ended at the same 54 when
   the flow ran it in run 26 (commit `b809171`, still in `eco.tcl`). The
   violations stand at the same places whatever the routes, so they follow
-  from where the new buffers stand. A fourth approach, at the cause, is
-  under trial: FILL_TRIAL_27. Release 1.2's release run, its views, LEF
+  from where the new buffers stand. A fourth approach goes to the cause,
+  the route's hold loss on scan paths: trial 27 on run 26's database gave
+  the SI pins 17 ps of hold margin in the tree's repair (3,791 more hold
+  buffers, +2.5% area) and its route left one hold miss at FF (-2.2 ps)
+  instead of 24 and setup at -8.4 ps instead of -45.8 ps, with no routing
+  violation; it is not in the flow, and did not run the ECO rounds
+  (`runs/flow_26.rst`). Release 1.2's release run, its views, LEF
   comparison, sign-off and the record are still open.
 - Found by the bench at clk_core periods other than the two it runs (1.0 ns
   and 0.853 ns): enabling a port can count one BIP-8 errored calendar on a
