@@ -38,7 +38,10 @@ bits       field
 BIP-8 bit ``k`` is the XOR of payload bits ``8*j + k`` (``j`` = 0 to 7) of
 all 40 blocks of a calendar, idle blocks included. Sync headers are not
 covered. A calendar that follows a reset or a loss of alignment of the
-receiver carries no checked BIP-8.
+receiver carries no checked BIP-8. After a gap in transmission, such as a
+disable and enable of the port, the first overhead word sent carries the
+BIP-8 of the blocks sent since the last calendar start, across the gap.
+After a core reset it carries 0x00.
 
 APS requests:
 
@@ -90,7 +93,8 @@ rx_x_los               in   loss of signal, asynchronous, quasi-static
 The receiver numbers the valid cycles after each ``rx_x_cal_start`` as
 positions 1 to 9. A valid cycle that would be position 10, or a calendar start
 before position 9, is a calendar error: the next alignment check fails and
-the port is realigned.
+the port is realigned. The calendar that such an early start begins is good,
+and the reader may align on it.
 
 Ring transmit (x = e, w), on clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +201,8 @@ when a read and a write to the same register are in flight together the
 order between them is free. A write response is sent only after the write has
 taken effect. Responses: OKAY (0), SLVERR (2) for an access that needs a
 domain that is in reset, DECERR (3) for an unmapped address. Writes to
-read-only registers complete with OKAY and change nothing. ``axi_wstrb``
+read-only registers complete with OKAY and change nothing, also while their
+domain is in reset. ``axi_wstrb``
 selects the bytes written.
 
 While ``axi_bvalid`` is low, ``axi_bresp`` keeps the last write response
@@ -227,7 +232,8 @@ Registers
 
 Addresses are byte offsets. Fields not listed read zero. All counters
 saturate at their maximum and are cleared by the reset of the domain that
-holds them.
+holds them, except that a disabled port's rx mirror registers keep their
+values (`Port registers`_).
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -262,6 +268,17 @@ strobe 1, so a write that strobes byte 1 sets both force bits from its data.
 position 0. The pacer fires ``numerator`` times in every ``denominator``
 clk_core cycles. A numerator of zero, or one that is not below the
 denominator, stops the pacer. The receive settings apply to both ports.
+Only the values below are supported, at every ``PACE`` that the integration
+notes allow. Other values can keep a port from aligning, or make it lose the
+alignment (Hunt and Slips in the design plan).
+
+=================  ==============================================
+RX_CONFIG field    supported values
+=================  ==============================================
+hunt fill          4 to 52
+high watermark     52 at most, and at least 12 above the low one
+low watermark      4 at least
+=================  ==============================================
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -292,6 +309,18 @@ cycles after the reader stops. ``PORT_STATUS`` shows a fill of 64 or more as
 63. Further ahead the pointers' lap is ambiguous, and such writes are not
 counted. A fail count of zero in ``RX_CONFIG`` turns the BIP-8 signal fail off.
 
+``PORT_STATUS.enabled`` is the port's effective enable. It is set from the
+write that sets ``enable_x`` until the 16-cycle drain after ``enable_x``
+clears has ended, and it is set in a core reset and for the settle count of
+16 cycles after it, also with ``enable_x`` clear. ``PORT_STATUS.hunting`` is
+set while the port is enabled, out of receive reset and active, and its
+reader is not aligned. It reads 0 while the reader is unaligned because of a
+receive reset, a loss of activity or a disable. A disabled port's loss of
+signal synchronizer, reader and mirror stand behind its receive gate, so
+``los``, ``sf_bip`` and ``fill`` keep the values they had when the gates
+closed until the port is enabled again, while ``hunting``, ``activity lost``
+and ``aligned`` read 0 and ``sf`` reads 1.
+
 ``rx mirror`` registers are copies in the core domain of receive-domain
 state, renewed continuously by handshake. A read never waits on a receive
 clock. When a receive clock stops, they keep their last value. After a
@@ -300,13 +329,22 @@ the third handshake capture after the reset ends, so port x's mirror
 registers read zero in every read answered at or before edge Q+12 of a core
 reset.
 
+A disabled port's mirror is not renewed while its gates are closed. Its rx
+mirror registers keep their values until the port is enabled, across a
+receive reset too, and reads during a receive reset still complete with
+SLVERR. After a core reset they read zero, or the values received while its
+gates were open, until the port is enabled, because its gates open for the
+settle count of 16 clk_core cycles after the reset. While the port is
+disabled its receive gate also opens during its own receive reset and for
+one clk_rx_x edge after it (edge Q+2), so the write side can take input then.
+
 Ring map
 ~~~~~~~~
 
 The map of port e is at 0x400 to 0x5ff and that of port w at 0x600 to 0x7ff.
 Word ``n`` (0 to 63) has its low half at ``base + 8*n`` and its high half at
 ``base + 8*n + 4``. A write to the low half is held in the port's map holding
-register. A write to the high half writes the 64-bit word, high half from
+register, which the control domain's reset clears. A write to the high half writes the 64-bit word, high half from
 this write and low half from the holding register, into the map memory. Each
 read of either half reads the whole word from the map memory and returns that
 half. ``axi_wstrb`` applies to the holding register and to the high half; bytes
@@ -363,11 +401,12 @@ Transmit pacing
 ---------------
 
 One pacer serves both ports. With numerator ``N`` and denominator ``D``, the
-pacer adds ``N`` to an accumulator in every clk_core cycle and fires when the
-sum reaches ``D``, which it then subtracts. The first paced cycle after the
-core reset is the 2nd cycle whose sum reaches ``D``, counted from the first
-clk_core edge after ``rst_core_n`` is released. The calendar position advances
-in each paced cycle and wraps from 9 to 0.
+pacer adds ``N`` to an accumulator at every clk_core edge from edge Q of a
+core reset on (`Resets`_), although the core domain is still in reset at
+edges Q and Q+1, and subtracts ``D`` at each edge at which the sum reaches
+``D``. The stage-A pace bit is set at each such edge, except the first after a
+core reset. ``tx_x_valid`` rises five edges after the pace bit (stage F). The
+calendar position advances in each paced cycle and wraps from 9 to 0.
 
 Resets
 ------
@@ -389,7 +428,7 @@ reset         effect
 rst_core_n    Pacer, calendar position, PSM, timers, readers, add skids, drop,
               transmit and all core counters and mirrors are cleared.
               ``tx_x_valid``, ``add_x_ready`` and ``drop_x_valid`` are low.
-              Accesses to core-domain registers and map reads complete with
+              Reads of core-domain registers and map reads complete with
               SLVERR. Control registers and map contents are kept, a force
               included. The readers hunt again after release.
 rst_cfg_n     The AXI slave and the control registers return to their reset
@@ -415,12 +454,16 @@ Port enable and disable
 -----------------------
 
 Clearing ``enable_x`` clears ``tx_x_valid``, ``drop_x_valid`` and
-``add_x_ready`` at the next clk_core edge and holds them low. The port's
+``add_x_ready`` at the next clk_core edge and holds them low. At the same
+edge (edge W+1 for a write that CONTROL takes at edge W) the reader ends its
+alignment and sets its signal-fail register, so a disabled port's reader
+never aligns during the drain. The port's
 pipeline then runs for 16 clk_core cycles to drain, after which its clock
 gates close. The words left in its add skid are discarded, without being
 counted, when its splice gate closes. A held drop word is withdrawn. Setting ``enable_x`` opens the gates
-first and raises the valid and ready outputs 16 cycles later. The receiver
-hunts again. Port x's splice stays clocked while port y's loopback needs it,
+first. ``add_x_ready`` rises at the 18th clk_core edge after the edge at which
+CONTROL takes the write, and ``tx_x_valid`` is high in every paced cycle from
+that edge on. The receiver hunts again. Port x's splice stays clocked while port y's loopback needs it,
 so port y keeps looping port x's add words that are already in the skid. A
 disabled port's receiver reports signal fail, so the PSM switches that port's
 span as it would for a failed span. Port y then takes its protection variant
@@ -569,14 +612,17 @@ map write to the calendar in use      Not blocked. A sequencer read that samples
                                       reads the new one. A slot never mixes old
                                       and new entries of one word.
 map read against the sequencer        Reads are served in unpaced cycles and
-                                      never delay the sequencer. The read
-                                      data is returned within 12 clk_core
-                                      cycles of the read address handshake,
-                                      whether the pacer runs or not.
+                                      never delay the sequencer, so a read
+                                      waits through at most one run of paced
+                                      cycles. The read data is returned
+                                      within ceil(N/(D-N)) + 7 clk_core
+                                      cycles of the read address handshake
+                                      (10 at the reset ``PACE``), where a
+                                      stopped pacer counts as N = 0.
 map read and write of one word        Order is free: the read returns the old
 together                              word or the new one.
 map read or write of a disabled port  Served as for an enabled port, with the
-                                      same 12 cycle bound for a read. A read
+                                      same bound for a read. A read
                                       opens the port's splice clock gate
                                       until its data is returned.
 register access to a domain in reset  SLVERR, with read data zero.

@@ -197,7 +197,7 @@ cause           rule                                        status bit
 loss of signal  ``rx_x_los`` high after two synchronizer    los
                 flops
 BIP-8           ``sf_bip`` from the mirror                  sf_bip
-alignment       the reader is not aligned                   hunting
+alignment       the reader is not aligned                   aligned clear
 activity        the synchronized write pointer has not      activity lost
                 moved for 32 clk_core cycles
 receive reset   the receive domain is in reset, seen        receive in
@@ -251,8 +251,11 @@ watermarks.
 While aligned, every paced read must carry a valid tag with the transmit
 position, and a calendar count that is unchanged within a calendar and one
 more at each position 0. A read that fails this check ends the alignment and
-starts a new hunt. A calendar error or an overrun therefore realigns the
-port.
+starts a new hunt. A calendar error therefore realigns the port, and so does
+an overrun when the reader reaches an entry that was written over. An
+overflow slip that skips such an entry keeps the alignment. A loss of
+activity (32 cycles without a write) also ends the alignment, and the reader
+hunts again once writes return.
 
 Slips
 ~~~~~
@@ -272,6 +275,17 @@ whole calendars and stays aligned.
 
 Each slip is counted in SLIPS. With the watermarks at their reset values, a
 10-entry slip returns the fill towards the middle of the buffer.
+
+The supported settings (Global registers in the Interface chapter) follow
+from the buffer's 64 entries. The reader sees the write pointer 3 to 4
+clk_core cycles late, which is up to 5 entries at a ``PACE`` of 62/63, the
+fill swings by up to 2 entries within a calendar, and a hunt places the fill
+up to 4 entries above the hunt fill. So a hunt fill or a high watermark above
+52 can let the writer reach unread entries, and a hunt fill of 61 or more
+never aligns. A low watermark below 4 lets the fill run out within a
+calendar, and the reader then reads an entry not yet written and realigns.
+The high watermark stands at least 12 above the low one, so that a 10-entry
+slip never crosses the other watermark.
 
 Read pointer crossing
 ~~~~~~~~~~~~~~~~~~~~~
