@@ -238,10 +238,12 @@ Hunt
 ~~~~
 
 After a core or receive reset, a port enable or a loss of alignment, the
-reader hunts. It waits until the fill reaches ``hunt fill`` (RX_CONFIG), reads
-the entry at its pointer in a paced cycle, and moves its pointer forward by
-the number of positions (0 to 9) from that entry's tag position to the
-transmit position, so that a later read carries a matching tag. It is aligned
+reader hunts. Once a whole lap of the buffer has been written since it was
+last held off, it reads the entry ``hunt fill`` (RX_CONFIG) entries behind
+the write pointer and moves its pointer by the distance from that entry's tag
+position to the transmit position, folded to -4 to 5 entries, so that a later
+read carries a matching tag. The fill then lands from 5 below to 4 above the
+hunt fill. It is aligned
 from the first paced read whose tag is valid, has the transmit position and,
 at position 0, has the calendar-start bit. While the reader hunts, its reads
 are not valid, so through and drop see idle from that port. With the reset
