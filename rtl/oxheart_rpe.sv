@@ -175,6 +175,7 @@ module oxheart_rpe
   logic                    east_aligned_registered;
   logic                    east_receive_rx_enable_next;
   logic                    east_receive_rx_clock;
+  logic                    east_receive_rx_edge_passed;
   logic                    east_write_enable;
   logic [POINTER_BITS-1:0] east_write_address;
   logic [ENTRY_BITS-1:0]   east_write_data;
@@ -237,6 +238,7 @@ module oxheart_rpe
   logic                    west_aligned_registered;
   logic                    west_receive_rx_enable_next;
   logic                    west_receive_rx_clock;
+  logic                    west_receive_rx_edge_passed;
   logic                    west_write_enable;
   logic [POINTER_BITS-1:0] west_write_address;
   logic [ENTRY_BITS-1:0]   west_write_data;
@@ -443,7 +445,8 @@ module oxheart_rpe
     .clock       (clk_rx_e),
     .enable_next (east_receive_rx_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (east_receive_rx_clock)
+    .gated_clock (east_receive_rx_clock),
+    .edge_passed (east_receive_rx_edge_passed)
   );
 
   // the fail count is a number, so it crosses by handshake, not bit by bit
@@ -469,6 +472,7 @@ module oxheart_rpe
     .rx_cal_start       (rx_e_cal_start),
     .rx_oh              (rx_e_oh),
     .bip_fail_count     (east_bip_fail_count),
+    .last_edge_passed   (east_receive_rx_edge_passed),
     .read_pointer_gray  (east_read_pointer_gray),
     .read_aligned       (east_aligned_registered),
     .write_enable       (east_write_enable),
@@ -483,7 +487,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (east_port_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (east_receive_core_clock)
+    .gated_clock (east_receive_core_clock),
+    .edge_passed ()
   );
 
   rpe_handshake #(
@@ -569,7 +574,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (east_splice_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (east_splice_clock)
+    .gated_clock (east_splice_clock),
+    .edge_passed ()
   );
 
   rpe_map_sequencer u_splice_e_sequencer (
@@ -631,7 +637,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (loopback_enable_next_e),
     .test_mode   (test_mode),
-    .gated_clock (east_loopback_clock)
+    .gated_clock (east_loopback_clock),
+    .edge_passed ()
   );
 
   rpe_loopback u_loopback_e_mirror (
@@ -649,7 +656,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (east_port_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (east_transmit_clock)
+    .gated_clock (east_transmit_clock),
+    .edge_passed ()
   );
 
   rpe_transmit u_transmit_e (
@@ -685,7 +693,8 @@ module oxheart_rpe
     .clock       (clk_rx_w),
     .enable_next (west_receive_rx_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (west_receive_rx_clock)
+    .gated_clock (west_receive_rx_clock),
+    .edge_passed (west_receive_rx_edge_passed)
   );
 
   // the fail count is a number, so it crosses by handshake, not bit by bit
@@ -711,6 +720,7 @@ module oxheart_rpe
     .rx_cal_start       (rx_w_cal_start),
     .rx_oh              (rx_w_oh),
     .bip_fail_count     (west_bip_fail_count),
+    .last_edge_passed   (west_receive_rx_edge_passed),
     .read_pointer_gray  (west_read_pointer_gray),
     .read_aligned       (west_aligned_registered),
     .write_enable       (west_write_enable),
@@ -725,7 +735,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (west_port_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (west_receive_core_clock)
+    .gated_clock (west_receive_core_clock),
+    .edge_passed ()
   );
 
   rpe_handshake #(
@@ -811,7 +822,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (west_splice_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (west_splice_clock)
+    .gated_clock (west_splice_clock),
+    .edge_passed ()
   );
 
   rpe_map_sequencer u_splice_w_sequencer (
@@ -873,7 +885,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (loopback_enable_next_w),
     .test_mode   (test_mode),
-    .gated_clock (west_loopback_clock)
+    .gated_clock (west_loopback_clock),
+    .edge_passed ()
   );
 
   rpe_loopback u_loopback_w_mirror (
@@ -891,7 +904,8 @@ module oxheart_rpe
     .clock       (clk_core),
     .enable_next (west_port_enable_next),
     .test_mode   (test_mode),
-    .gated_clock (west_transmit_clock)
+    .gated_clock (west_transmit_clock),
+    .edge_passed ()
   );
 
   rpe_transmit u_transmit_w (

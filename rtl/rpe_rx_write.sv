@@ -8,6 +8,7 @@ module rpe_rx_write
   input  logic                     rx_cal_start,
   input  logic [OVERHEAD_BITS-1:0] rx_oh,
   input  logic [3:0]               bip_fail_count,
+  input  logic                     last_edge_passed,
   input  logic [POINTER_BITS:0]    read_pointer_gray,
   input  logic                     read_aligned,
   output logic                     write_enable,
@@ -131,11 +132,14 @@ module rpe_rx_write
     end
   end
 
-  // only a calendar received whole from its start is checked
-  assign check = valid & cal_start & bip_armed & last_position;
+  // only a calendar received whole from its start since the gate last opened
+  // is checked, because the tagger and the bip-8 stand still while the gate is
+  // closed and the stream goes on, so the first edge after a closed one
+  // neither checks nor arms
+  assign check = valid & cal_start & bip_armed & last_position & last_edge_passed;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset | ~last_edge_passed) begin
       bip_armed <= 1'b0;
     end else begin
       if (valid & cal_start) begin
