@@ -287,8 +287,13 @@ offset   name          type  domain      fields
 
 An overrun is counted for each entry whose write finds the fill (entries
 written less the reader's pointer copy) at 64 to 95, and only while the
-reader is aligned. The copy equals the reader's pointer within 10 clk_core
-cycles after the reader stops. ``PORT_STATUS`` shows a fill of 64 or more as
+reader is aligned and the copy is at most one entry behind its pointer. The
+copy steps one entry a clk_core cycle towards the pointer, so it equals the
+pointer of a stopped reader within 64 cycles and gains one entry on an
+aligned reader in each unpaced cycle. At a PACE of N/D, writes are therefore
+judged again at most ceil(10D/(D-N)) clk_core cycles after an overflow slip
+and ceil(63D/(D-N)) after the reader aligns (33 and 207 at 25/36), each
+plus two receive cycles. ``PORT_STATUS`` shows a fill of 64 or more as
 63. Further ahead the pointers' lap is ambiguous, and such writes are not
 counted. A fail count of zero in ``RX_CONFIG`` turns the BIP-8 signal fail off.
 

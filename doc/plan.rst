@@ -279,10 +279,13 @@ Read pointer crossing
 The writer needs the read pointer for the overrun count. The copy that
 crosses to clk_rx_x is a separate Gray register that steps by one entry per
 clk_core cycle until it equals the reader's pointer, and it is synchronized
-into clk_rx_x with two flops on each bit. An overflow slip thus reaches the
-writer over 10 cycles, and the copy never changes more than one bit at an
-edge. A direct jump would change several bits at once (60 to 70 changes four)
-and could be captured as any value from 56 to 71.
+into clk_rx_x with two flops on each bit. The copy never changes more than
+one bit at an edge, and it gains one entry on the reader in each cycle in
+which the reader does not move. An aligned reader moves only in paced cycles,
+so an overflow slip reaches the writer over the next 10 unpaced cycles, at
+most ceil(10D/(D-N)) clk_core cycles at a PACE of N/D (33 at 25/36). A
+direct jump would change several bits at once (60 to 70 changes four) and
+could be captured as any value from 56 to 71.
 
 Ring map
 --------

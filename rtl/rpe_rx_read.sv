@@ -171,16 +171,6 @@ module rpe_rx_read
   logic                  leave;
 
   assign aligned = state == ALIGNED;
-
-  // the aligned state crosses to the receive domain from a register of its own,
-  // since a decode of the state register could glitch at the synchronizer
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      aligned_registered <= 1'b0;
-    end else begin
-      aligned_registered <= aligned;
-    end
-  end
   assign hunting = ~aligned & port_active & ~in_reset & ~activity_lost;
 
   // the probe stands two entries nearer the writer to make up for the entries
@@ -405,6 +395,23 @@ module rpe_rx_read
     end else if (crossing_distance != '0) begin
       crossing_pointer <= crossing_next;
       read_pointer_gray <= crossing_next ^ (crossing_next >> 1);
+    end
+  end
+
+  // the aligned state crosses to the receive domain from a register of its own,
+  // since a decode of the state register could glitch at the synchronizer
+  // it stays low while the copy is more than one entry behind the pointer,
+  // because the writer judges overruns against the copy, which gains on a
+  // moving reader only in the cycles in which the reader does not move
+  logic copy_current;
+
+  assign copy_current = crossing_distance[POINTER_BITS:1] == '0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      aligned_registered <= 1'b0;
+    end else begin
+      aligned_registered <= aligned & copy_current;
     end
   end
 

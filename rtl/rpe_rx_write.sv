@@ -221,9 +221,10 @@ module rpe_rx_write
 
   // overruns against the read pointer copy
   // the entry written is unread when the copy is 64 to 95 entries behind
-  // writes are judged only while the reader is aligned, and after a reset only
-  // once it has been seen unaligned, because until then the copy has not moved
-  // to the new write pointer
+  // writes are judged only while the reader is aligned with the copy at most
+  // one entry behind it, and after a reset only once the reader has been seen
+  // unaligned, because until then the copy has not moved to the new write
+  // pointer
   // the count asks for the aligned bit again because a core reset moves the
   // copy and the bit at one edge, and the copy may arrive a cycle earlier
   logic [POINTER_BITS:0] read_pointer;
