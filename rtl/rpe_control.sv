@@ -241,7 +241,8 @@ module rpe_control (
 
   // the core domain sees the reset values for as long as this domain is in
   // reset, also while a stopped clk_cfg has not yet cleared the registers;
-  // the fail count goes to per-bit synchronizers and is taken straight from
+  // the fail count crosses to the receive domains by a handshake of this
+  // domain, which loads it only after the reset, so it is taken straight from
   // its register
   assign port_enable = reset ? '0 : port_enable_stored;
   assign steer = reset ? 1'b0 : steer_stored;

@@ -10,18 +10,27 @@ module rpe_handshake #(
   output logic             destination_update
 );
 
+  localparam logic [1:0] SETTLED = 2'd3;
+
   logic request;
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
 
   // source side
-  // the held word changes only while no capture can be pending, which is also
-  // true in reset, so a source reset never tears a word
+  // the request is held low through the reset and three edges after it before
+  // the acknowledge is read again, so that a destination with a faster clock
+  // has taken the low request and answered it by then: a destination that
+  // left its reset while the request was still unknown (clk_cfg stops through
+  // the power-up reset) is known again, and a capture that the reset left
+  // pending ends before the held word can change
+  logic [1:0]       settle_count;
+  logic             settled;
   logic             source_idle;
   logic [WIDTH-1:0] held;
 
-  assign source_idle = request == acknowledge_seen;
+  assign settled = settle_count == SETTLED;
+  assign source_idle = settled & (request == acknowledge_seen);
 
   rpe_sync_bit u_acknowledge_sync (
     .clock    (source_clock),
@@ -30,16 +39,25 @@ module rpe_handshake #(
   );
 
   always_ff @(posedge source_clock) begin
+    if (source_reset) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge source_clock) begin
     if (source_idle) begin
       held <= source_data;
     end
   end
 
+  // a new request each time the last one is acknowledged
   always_ff @(posedge source_clock) begin
-    if (source_reset) begin
+    if (source_reset | ~settled) begin
       request <= 1'b0;
-    end else if (source_idle) begin
-      request <= ~request;
+    end else begin
+      request <= ~acknowledge_seen;
     end
   end
 
