@@ -37,6 +37,16 @@ switch $step {
     set_input_delay {*}$::west -min -$input_hold_margin $::west_receive
     set_input_delay {*}$::core -min -$input_hold_margin [concat $::fabric_inputs [get_ports bus_in*]]
     repair_timing -hold -hold_margin 5
+
+    # The route took up to 12 ps of hold at FF from SI paths launched on another clock leaf, and the ECO
+    # could not route the buffers that they then needed (runs 24 to 26), so the SI pins alone get 12 ps more.
+    set other_pins [concat \
+      [get_pins -of_objects [all_registers] -filter "direction==input && lib_pin_name!=SI"] \
+      [get_pins -of_objects [get_cells -filter "ref_name==$macro_name"] -filter "direction==input"] \
+      [get_pins -of_objects [get_cells -filter "ref_name=~ICG*"] -filter "direction==input"]]
+    set_false_path -hold -to $other_pins
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin [expr {5 + 12}]
   }
   recover {
     # setup again after the hold buffers, keeping them
