@@ -1005,7 +1005,9 @@ either period fails. The
 bench programs ``PACE`` before traffic with the ratio nearest the line rate of
 781.25 MHz (25/36 at 0.888889 ns, the reset value, and 25/40 at 0.8 ns), and
 fails if none comes within 10 ppm of it. Its pacer model, its waits and its
-expected counts follow the programmed ratio. ``make bench`` runs the twelve
+expected counts follow the programmed ratio. ``test=resets`` ends at its own
+clk_core period of 1.230769 ns, with ``PACE`` 25/26, whatever ``+period_ns``
+gives. ``make bench`` runs the twelve
 runs at 0.888889 ns and ``make bench-fast`` at 0.8 ns. Both fail unless every
 run passes, ``test=workload`` prints at least 4 blocks per cycle and every run
 that wraps prints a wrap latency of at most 8 cycles.
@@ -1036,10 +1038,17 @@ that wraps prints a wrap latency of at most 8 cycles.
        and the figure ``wrap_latency_cycles``
    * - ``test=resets``
      - each of the four resets alone in mid-traffic, with a register access
-       and a transfer offered in the first cycle after each reset ends
+       and a transfer offered in the first cycle after each reset ends; then
+       16 core resets of 12 to 52 cycles with hunt fills of 38 to 42, each
+       released with the writers 8 entries further on (modulo 128) than at
+       the last; then, from a power-up at clk_core 812.5 MHz with ``PACE``
+       25/26, six core and control resets together, after each of which
+       ``PACE`` and CONTROL are written again
      - no transfer from the edge at which the reset takes effect, SLVERR for
        a domain in reset, the reset values, the other domains running, the
-       first calendar's add words in their slots
+       first calendar's add words in their slots, and OVERRUNS of both ports
+       unchanged 300 cycles after each core reset (1,500 after the last) and
+       400 cycles after the ports align after each pair of resets
    * - ``test=calendar_switch``
      - a switch from calendar A to B in mid-traffic, a wrap during the
        switch, and a map write to the calendar in use
@@ -1067,9 +1076,14 @@ that wraps prints a wrap latency of at most 8 cycles.
      - every add block in its slot, early heads waiting, discards and lost
        drop words counted
    * - ``test=port_disable``
-     - a port disabled in mid-traffic, and during the other port's wrap
+     - a port disabled in mid-traffic, and during the other port's wrap; 40
+       times both enables cleared for 20 to 80 cycles and set again, with
+       ``WTR`` at one tick; 24 core resets of 4 to 13 cycles at random
+       spacings while port e is disabled
      - valid and ready low from the next edge and held, gates closed after
-       the drain, the other port still looping
+       the drain, the other port still looping, BIP_ERRORS of both ports
+       zero after every enable, and that of port e unchanged across the core
+       resets (zero while its mirror has not been renewed)
    * - ``test=forced_switch``
      - ``force_e`` and ``force_w`` set and cleared against each state of the
        span, a signal fail, the other span's switch, a port disable, the

@@ -589,11 +589,18 @@ module oxheart_rpe_tb;
 
     // the WTR of N ticks ends 64(N-1)+1 to 64N cycles after the WAIT entry,
     // and when the receive guard outlasts it by a cycle the span passes
-    // through REMOTE, which may reach one calendar's overhead
+    // through REMOTE, which may reach one calendar's overhead; the guard
+    // trusts the neighbour's NR from 64 to 127 cycles after the WAIT entry,
+    // so a WTR of one tick ends with the guard
     task automatic restore_after(int span, int earliest_wait, int latest_wait);
-      u_board.track.expect_aps(span, aps(APS_NR, 1'b1, node_id), latest_wait + 64 * wtr_ticks + 1, 1'b1);
-      expect_span(span, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), earliest_wait + 64 * (wtr_ticks - 1) + 1,
-                  latest_wait + 64 * wtr_ticks + 1);
+      int earliest;
+      int latest;
+      earliest = earliest_wait + 64 * (wtr_ticks - 1) + 1;
+      latest = latest_wait + 64 * wtr_ticks + 1;
+      if (earliest < earliest_wait + 64) earliest = earliest_wait + 64;
+      if (latest < latest_wait + 128) latest = latest_wait + 128;
+      u_board.track.expect_aps(span, aps(APS_NR, 1'b1, node_id), latest, 1'b1);
+      expect_span(span, VARIANT_NORMAL, aps(APS_NR, 1'b0, node_id), earliest, latest);
     endtask
 
     // the neighbour's APS, and the edge at which the first calendar carrying
@@ -610,10 +617,15 @@ module oxheart_rpe_tb;
 
     // after a core reset or a port enable the readers hunt, so their spans
     // are switched until they align and the WTR has run out; waiting, when
-    // given, is PSM_STATUS bits 9:0 read once they have aligned
+    // given, is PSM_STATUS bits 9:0 read once they have aligned. A WTR of one
+    // tick can end before the next calendar start, and the span then waits
+    // for the receive guard in REMOTE, so WTR may never be sent and NR with
+    // the switched bit may follow SF.
     task automatic expect_hunt_revert(logic [1:0] spans, int limit, int waiting = -1);
       for (int span = 0; span < 2; span++) begin
-        if (spans[span]) u_board.track.expect_aps(span, aps(APS_WTR, 1'b1, node_id), FAR);
+        if (!spans[span]) continue;
+        u_board.track.expect_aps(span, aps(APS_WTR, 1'b1, node_id), FAR, wtr_ticks < 2);
+        if (wtr_ticks < 2) u_board.track.expect_aps(span, aps(APS_NR, 1'b1, node_id), FAR, 1'b1);
       end
       wait_aligned(spans, limit);
       if (waiting >= 0) expect_psm(10'(waiting));
@@ -624,14 +636,14 @@ module oxheart_rpe_tb;
           fail($sformatf("tx_%s sent WTR from edge %0d, before its receiver aligned at edge %0d", port_name(span),
                          u_board.aps_change_edge[span], aligned_edge[span]));
         end
-        u_board.track.aps_deadline(span, aligned_edge[span]);
+        if (wtr_ticks >= 2) u_board.track.aps_deadline(span, aligned_edge[span]);
         restore_after(span, aligned_edge[span] - 20, aligned_edge[span] + 1);
       end
       wait_settled(64 * wtr_ticks + 200);
     endtask
 
     // start of every run
-    task automatic start_up(int hunt = 32, int high = 44, int low = 20);
+    task automatic start_up(int hunt = 32, int high = 44, int low = 20, real period = 0.0);
       // a second start-up in one run disables the ports through the control reset
       for (int port = 0; port < 2; port++) begin
         if (!control[port]) continue;
@@ -647,6 +659,11 @@ module oxheart_rpe_tb;
       rst_cfg_n = 1'b0;
       set_rx_reset(0, 1'b0);
       set_rx_reset(1, 1'b0);
+      if (period > 0.0) begin
+        core_period = period;
+        void'(choose_pace(period));
+        clock_figures();
+      end
       u_pcs_e.aps_word = aps(APS_NR, 1'b0, 5);
       u_pcs_w.aps_word = aps(APS_NR, 1'b0, 7);
       u_board.node_id = node_id;
@@ -1003,14 +1020,7 @@ module oxheart_rpe_tb;
       step("control reset: registers to their reset values, both ports disabled");
       @(negedge clk_core);
       rst_cfg_n = 1'b0;
-      for (int port = 0; port < 2; port++) begin
-        u_board.port_expected[port] = 1'b0;
-        u_board.port_change_edge[port] = now() + 8;
-        u_board.track.flush_add(port, 1'b0);
-        u_board.rx_gap_allowed[port] = 1'b1;
-        u_board.drop_strict[port] = 1'b0;
-        u_board.track.drop_reset(port);
-      end
+      control_reset_ports();
       fork
         begin
           cycles(1);
@@ -1037,6 +1047,155 @@ module oxheart_rpe_tb;
       program_pace();
       reenable(2'b11);
       cycles(60);
+
+      // a hunt fill near the high watermark can leave a fill above it, which
+      // the next calendar start corrects with an overflow slip
+      u_board.slip_mode = '{1, 1};
+      sweep_step = 8;
+      for (int round = 0; round < 128 / sweep_step; round++) begin
+        core_reset_overruns(round, round == 128 / sweep_step - 1);
+        cycles(60);
+      end
+      u_board.slip_mode = '{0, 0};
+      reg_write(REG_RX_CONFIG, {2'b0, 6'd32, 2'b0, 6'd20, 2'b0, 6'd44, 4'h0, 4'd4});
+
+      // clk_core at which PACE 25/26 gives the line rate, from a new power-up
+      step("clk_core at 812.5 MHz and PACE 25/26 from a power-up");
+      start_up(.period(LINE_PERIOD_NS * 25.0 / 26.0));
+      cycles(60);
+      sweep_step = 24;
+      for (int round = 0; round < (128 + sweep_step - 1) / sweep_step; round++) begin
+        both_resets_overruns(round);
+        cycles(60);
+      end
+    endtask
+
+    // With the fill near the hunt fill, no write can find unread data 64
+    // entries behind it, so a reset that moves the readers must leave
+    // OVERRUNS as it was.
+    task automatic read_overruns(output int count [2], output int fill [2]);
+      logic [31:0] data;
+      for (int port = 0; port < 2; port++) begin
+        reg_read(port_base(port) + REG_PORT_STATUS, data);
+        fill[port] = data[21:16];
+        reg_read(port_base(port) + REG_OVERRUNS, data);
+        count[port] = data[15:0];
+      end
+    endtask
+
+    task automatic overruns_unchanged(int earlier [2], string reset_text);
+      int count [2];
+      int fill [2];
+      read_overruns(count, fill);
+      for (int port = 0; port < 2; port++) begin
+        $display("port %s: OVERRUNS %0d before and %0d after %s, fill %0d", port_name(port), earlier[port], count[port],
+                 reset_text, fill[port]);
+        if (count[port] != earlier[port]) begin
+          fail($sformatf("OVERRUNS of port %s reads %0d after %s, %0d before it, with the fill at %0d", port_name(port),
+                         count[port], reset_text, earlier[port], fill[port]));
+        end
+      end
+    endtask
+
+    // The core reset clears the readers and the copy of the read pointer,
+    // and the hunt then places each reader about the hunt fill behind its
+    // writer, wherever the writer stands. The pointers count 128 entries, so
+    // how far the copy has to go depends on the writer's entry, modulo 128,
+    // at the release. Each reset of a sweep is begun so that the writers
+    // stand step entries further on at its release than at the first one's,
+    // and a sweep of 128 / step resets meets every such distance within step.
+    // The writers stand still while their ports are off, and those PCS
+    // cycles are not counted.
+    int sweep_reference = 0;
+    int sweep_step = 8;
+    int sweep_paused = 0;
+
+    task automatic begin_sweep_reset(int round, int length);
+      int written;
+      forever begin
+        written = u_pcs_e.cycles_sent + int'(length * core_period / rx_period) - sweep_paused;
+        if (round == 0) sweep_reference = written;
+        if (((written - sweep_reference - sweep_step * round) % 128 + 128) % 128 == 0) break;
+        cycles(1);
+      end
+      rst_core_n = 1'b0;
+    endtask
+
+    task automatic core_reset_overruns(int round, bit last);
+      int earlier [2];
+      int fill [2];
+      int hunt;
+      int length;
+      int release_edge;
+      string reset_text;
+      hunt = 38 + round % 5;
+      length = $urandom_range(12, 52);
+      reset_text = $sformatf("core reset %0d of %0d cycles with hunt fill %0d", round + 1, length, hunt);
+      step(reset_text);
+      reg_write(REG_RX_CONFIG, {2'b0, 6'(hunt), 2'b0, 6'd20, 2'b0, 6'd44, 4'h0, 4'd4});
+      read_overruns(earlier, fill);
+      cycles(1);
+      begin_sweep_reset(round, length);
+      u_board.rx_gap_allowed = '{1'b1, 1'b1};
+      u_board.drop_strict = '{1'b0, 1'b0};
+      cycles(length);
+      rst_core_n = 1'b1;
+      release_edge = now() + 1;
+      for (int side = 0; side < 2; side++) u_board.port_change_edge[side] = now() + 1;
+      expect_hunt_revert(2'b11, 800);
+      strict();
+      wait_edge(release_edge + 300);
+      overruns_unchanged(earlier, reset_text);
+      if (last) begin
+        wait_edge(release_edge + 1500);
+        overruns_unchanged(earlier, {reset_text, " and 1,500 cycles"});
+      end
+    endtask
+
+    // core and control resets together at PACE 25/26, after which software
+    // writes PACE again and enables both ports
+    task automatic both_resets_overruns(int round);
+      int earlier [2];
+      int fill [2];
+      int length;
+      int release_edge;
+      string reset_text;
+      length = $urandom_range(12, 52);
+      reset_text = $sformatf("core and control resets %0d of %0d cycles at PACE %0d/%0d", round + 1, length,
+                             pace_numerator, pace_denominator);
+      step(reset_text);
+      read_overruns(earlier, fill);
+      cycles(1);
+      begin_sweep_reset(round, length);
+      rst_cfg_n = 1'b0;
+      control_reset_ports();
+      cycles(length);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      release_edge = now() + 1;
+      control = 32'h0;
+      cycles(8);
+      reg_write(REG_WTR, 32'(wtr_ticks));
+      program_pace();
+      reenable(2'b11);
+
+      // the ports drain for 16 cycles after the reset and are off until
+      // CONTROL takes the enables
+      sweep_paused += int'((u_axi.write_taken_edge + 1 - release_edge - 16) * core_period / rx_period);
+      wait_edge((aligned_edge[0] > aligned_edge[1] ? aligned_edge[0] : aligned_edge[1]) + 400);
+      overruns_unchanged(earlier, reset_text);
+    endtask
+
+    // the control reset clears both enables, so the ports drain and go off
+    task automatic control_reset_ports();
+      for (int port = 0; port < 2; port++) begin
+        u_board.port_expected[port] = 1'b0;
+        u_board.port_change_edge[port] = now() + 8;
+        u_board.track.flush_add(port, 1'b0);
+        u_board.rx_gap_allowed[port] = 1'b1;
+        u_board.drop_strict[port] = 1'b0;
+        u_board.track.drop_reset(port);
+      end
     endtask
 
     // ports come back: both hunt, so their spans switch and then revert; a
@@ -2048,6 +2207,98 @@ module oxheart_rpe_tb;
       map_check(port, 60);
     endtask
 
+    // Both streams carry a correct BIP-8 in every calendar, so no enable may
+    // count an errored calendar, whatever phase of the streams the receive
+    // gates stop and restart at. A count is reported once, when it first
+    // reads.
+    logic [31:0] bip_reported [2] = '{32'h0, 32'h0};
+
+    task automatic clean_bip_errors(string when);
+      logic [31:0] data;
+      for (int port = 0; port < 2; port++) begin
+        reg_read(port_base(port) + REG_BIP_ERRORS, data);
+        if (data !== 32'h0 && data !== bip_reported[port]) begin
+          fail($sformatf("BIP_ERRORS of port %s reads %08h %s, on a stream without BIP-8 errors, expected 0",
+                         port_name(port), data, when));
+          bip_reported[port] = data;
+        end
+      end
+    endtask
+
+    task automatic enable_phases(int pairs);
+      int idle;
+      step($sformatf("%0d pairs of both enables cleared, 20 to 80 cycles off, and set again on clean streams", pairs));
+      wtr_ticks = 1;
+      reg_write(REG_WTR, 32'(wtr_ticks));
+      clean_bip_errors("before the pairs");
+      for (int pair = 0; pair < pairs; pair++) begin
+        cycles($urandom_range(0, 13));
+        idle = $urandom_range(20, 80);
+        for (int span = 0; span < 2; span++) begin
+          u_board.track.expect_variant(1 - span, u_board.protection_variant, now(), FAR);
+          u_board.track.expect_aps(span, aps(APS_SF, 1'b1, node_id), FAR);
+        end
+        set_control(1'b0, 1'b0, 1'b0, 1'b0);
+        cycles(idle);
+        reenable(2'b11);
+        clean_bip_errors($sformatf("after enable %0d of %0d, %0d cycles off", pair + 1, pairs, idle));
+      end
+      wtr_ticks = 2;
+      reg_write(REG_WTR, 32'(wtr_ticks));
+    endtask
+
+    // A core reset leaves the receive domain running, so its counters keep
+    // their values. The mirror of a disabled port reads zero until it is
+    // renewed after a reset, and then the count that it held before. Core
+    // resets of 4 to 13 cycles follow each other at random spacings while
+    // port e stays disabled, so that they meet many phases of its stream.
+    task automatic disabled_core_resets(int resets);
+      logic [31:0] earlier;
+      logic [31:0] data;
+      int length;
+      step($sformatf("%0d core resets of 4 to 13 cycles with port e disabled: BIP_ERRORS of port e unchanged", resets));
+      reg_read(PORT_E + REG_BIP_ERRORS, earlier);
+      u_board.track.expect_variant(1, u_board.protection_variant, now(), FAR);
+      u_board.track.expect_aps(0, aps(APS_SF, 1'b1, node_id), FAR);
+      set_control(1'b0, 1'b1, 1'b0, 1'b0);
+      cycles(40);
+      reg_expect(PORT_E + REG_PORT_STATUS, 32'h0, 32'h0000_0040);
+      reg_expect(PORT_E + REG_BIP_ERRORS, earlier);
+      u_board.rx_gap_allowed = '{1'b1, 1'b1};
+      u_board.drop_strict = '{1'b0, 1'b0};
+
+      for (int reset = 0; reset < resets; reset++) begin
+        length = $urandom_range(4, 13);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        cycles(length);
+        rst_core_n = 1'b1;
+        u_board.port_change_edge[1] = now() + 1;
+        cycles(30);
+        reg_read(PORT_E + REG_BIP_ERRORS, data);
+        if (data !== earlier && data !== 32'h0) begin
+          fail($sformatf("BIP_ERRORS of disabled port e reads %08h after core reset %0d (%0d cycles), %08h before",
+                         data, reset + 1, length, earlier));
+          earlier = data;
+        end
+        cycles($urandom_range(20, 60));
+      end
+
+      // the scoreboard takes both spans as switched after a core reset, but
+      // span w reverts once its reader aligns and port e sends nothing
+      u_board.state_variant[0] = VARIANT_NORMAL;
+      expect_hunt_revert(2'b10, 800);
+      u_board.rx_gap_allowed[1] = 1'b0;
+      u_board.drop_strict[1] = 1'b1;
+      reenable(2'b01);
+      reg_read(PORT_E + REG_BIP_ERRORS, data);
+      if (data !== earlier) begin
+        fail($sformatf("BIP_ERRORS of port e reads %08h once enabled again after the core resets, %08h before them",
+                       data, earlier));
+      end
+      clean_bip_errors("after the core resets");
+    endtask
+
     task automatic run_port_disable();
       start_up();
       cycles(60);
@@ -2082,6 +2333,11 @@ module oxheart_rpe_tb;
       wait_settled(64 * wtr_ticks + 200);
       strict();
       expect_psm(10'h000);
+      cycles(60);
+
+      enable_phases(40);
+      cycles(60);
+      disabled_core_resets(24);
       cycles(60);
     endtask
 
@@ -2481,14 +2737,7 @@ module oxheart_rpe_tb;
       wait_edge(los_edge + 20);
       @(negedge clk_core);
       rst_cfg_n = 1'b0;
-      for (int port = 0; port < 2; port++) begin
-        u_board.port_expected[port] = 1'b0;
-        u_board.port_change_edge[port] = now() + 8;
-        u_board.track.flush_add(port, 1'b0);
-        u_board.rx_gap_allowed[port] = 1'b1;
-        u_board.drop_strict[port] = 1'b0;
-        u_board.track.drop_reset(port);
-      end
+      control_reset_ports();
       cycles(40);
       before_cfg_edge();
       rst_cfg_n = 1'b1;
@@ -2625,29 +2874,46 @@ module oxheart_rpe_tb;
 
   bench runs = new();
 
-  // A run without both periods would not stand for the design's clocks, so
-  // it fails at once. PACE is the ratio nearest the line rate, at least one
-  // half so that an unpaced cycle never follows another. Where several are
-  // exact it has numerator 25, or else the largest denominator.
-  initial begin
+  // PACE is the ratio nearest the line rate, at least one half so that an
+  // unpaced cycle never follows another. Where several are exact it has
+  // numerator 25, or else the largest denominator. Returns the relative error.
+  function automatic real choose_pace(real period);
     real error;
+    real best;
+    best = 1.0;
+    for (int denominator = 2; denominator < 64; denominator++) begin
+      for (int numerator = (denominator + 1) / 2; numerator < denominator; numerator++) begin
+        error = period * denominator / numerator / LINE_PERIOD_NS - 1.0;
+        if (error < 0.0) error = -error;
+        if (error < best - 1.0e-9 || error < best + 1.0e-9 && (numerator == 25 || pace_numerator != 25)) begin
+          best = error;
+          pace_numerator = numerator;
+          pace_denominator = denominator;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // waits and counts that follow the clk_core period and PACE
+  task automatic clock_figures();
+    calendar_cycles = (10 * pace_denominator + pace_numerator - 1) / pace_numerator;
+    aps_reach = int'($ceil(16.0 * rx_period / core_period)) + 21;
+    u_board.track.new_ratio(pace_numerator, pace_denominator);
+    $display("clk_core %0.6f ns, clk_rx_e and clk_rx_w %0.6f ns, PACE %0d/%0d", core_period, rx_period,
+             pace_numerator, pace_denominator);
+  endtask
+
+  // A run without both periods would not stand for the design's clocks, so
+  // it fails at once.
+  initial begin
     real best;
     best = 1.0;
     if (!$value$plusargs("period_ns=%f", core_period) || !$value$plusargs("rx_period_ns=%f", rx_period)
         || core_period <= 0.0 || rx_period <= 0.0) begin
       $display("ERROR bench: +period_ns (clk_core) and +rx_period_ns (clk_rx_e, clk_rx_w) must both be given, above zero");
     end else begin
-      for (int denominator = 2; denominator < 64; denominator++) begin
-        for (int numerator = (denominator + 1) / 2; numerator < denominator; numerator++) begin
-          error = core_period * denominator / numerator / LINE_PERIOD_NS - 1.0;
-          if (error < 0.0) error = -error;
-          if (error < best - 1.0e-9 || error < best + 1.0e-9 && (numerator == 25 || pace_numerator != 25)) begin
-            best = error;
-            pace_numerator = numerator;
-            pace_denominator = denominator;
-          end
-        end
-      end
+      best = choose_pace(core_period);
       if (best > 10.0e-6) begin
         $display("ERROR bench: no PACE paces clk_core at %0.6f ns within 10 ppm of the line rate (best %0d/%0d)",
                  core_period, pace_numerator, pace_denominator);
@@ -2657,11 +2923,7 @@ module oxheart_rpe_tb;
       $display("BENCH FAIL");
       $finish;
     end else begin
-      calendar_cycles = (10 * pace_denominator + pace_numerator - 1) / pace_numerator;
-      aps_reach = int'($ceil(16.0 * rx_period / core_period)) + 21;
-      u_board.track.new_ratio(pace_numerator, pace_denominator);
-      $display("clk_core %0.6f ns, clk_rx_e and clk_rx_w %0.6f ns, PACE %0d/%0d", core_period, rx_period,
-               pace_numerator, pace_denominator);
+      clock_figures();
       fork
         core_clock();
         receive_clock(0, 0.31);
