@@ -1078,7 +1078,7 @@ that wraps prints a wrap latency of at most 8 cycles.
    * - ``test=port_disable``
      - a port disabled in mid-traffic, and during the other port's wrap; 40
        times both enables cleared for 20 to 80 cycles and set again, with
-       ``WTR`` at one tick; 24 core resets of 4 to 13 cycles at random
+       ``WTR`` at one tick; 32 core resets of 4 to 13 cycles at random
        spacings while port e is disabled
      - valid and ready low from the next edge and held, gates closed after
        the drain, the other port still looping, BIP_ERRORS of both ports

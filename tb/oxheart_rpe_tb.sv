@@ -2337,7 +2337,7 @@ module oxheart_rpe_tb;
 
       enable_phases(40);
       cycles(60);
-      disabled_core_resets(24);
+      disabled_core_resets(32);
       cycles(60);
     endtask
 
