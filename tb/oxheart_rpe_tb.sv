@@ -1174,6 +1174,10 @@ module oxheart_rpe_tb;
       rst_cfg_n = 1'b1;
       release_edge = now() + 1;
       control = 32'h0;
+
+      // A write offered at the first clk_cfg edges after the restart is
+      // taken while awready and wready still read low, so the first access
+      // waits 8 cycles, as after power-up.
       cycles(8);
       reg_write(REG_WTR, 32'(wtr_ticks));
       program_pace();
