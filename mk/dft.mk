@@ -10,6 +10,7 @@ ifeq ($(strip $(DFT_RTL)),)
 DFT_RTL := rtl/rpe_pkg.sv $(filter-out rtl/rpe_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(DFT_MACRO_MODEL)
 endif
 DFT_RTL_CELLS := $(filter-out $(DFT_RTL),$(DFT_MACRO_MODEL) $(sort $(wildcard sim/cells/*.v)))
+FOUR_STATE_BENCH := tb/rpe_tb_pkg.sv tb/rpe_tb_pcs.sv sim/four_state/four_state_tb.sv
 
 .PHONY: scan-sim four-state four-state-netlist
 
@@ -35,14 +36,14 @@ scan-sim: $(DFT_DIR)/scan/scan_shift_tb $(DFT_DIR)/scan/chains.txt
 	fi
 
 # four-state run on the RTL, and the same bench on the final netlist
-$(DFT_DIR)/four_state/rtl.vvp: sim/four_state/four_state_tb.sv $(DFT_RTL) $(DFT_RTL_CELLS)
+$(DFT_DIR)/four_state/rtl.vvp: $(FOUR_STATE_BENCH) $(DFT_RTL) $(DFT_RTL_CELLS)
 	mkdir -p $(@D)
 	iverilog -g2012 -o $@ -s four_state_tb $^ > $(@D)/rtl_build.log 2>&1 || { tail -40 $(@D)/rtl_build.log; exit 1; }
 
 $(DFT_DIR)/four_state/netlist_cells.v: $(FOUR_STATE_NETLIST) sim/scan/cell_models.py
 	python3 sim/scan/cell_models.py --netlist $< --skip fakeregfile_64x64 $@
 
-$(DFT_DIR)/four_state/netlist.vvp: sim/four_state/four_state_tb.sv $(FOUR_STATE_NETLIST) \
+$(DFT_DIR)/four_state/netlist.vvp: $(FOUR_STATE_BENCH) $(FOUR_STATE_NETLIST) \
   $(DFT_DIR)/four_state/netlist_cells.v $(DFT_MACRO_MODEL)
 	iverilog -g2012 -o $@ -s four_state_tb $^ > $(@D)/netlist_build.log 2>&1 || { tail -40 $(@D)/netlist_build.log; exit 1; }
 
