@@ -1095,22 +1095,23 @@ Four-state simulation
 
 ``make four-state`` runs the RTL and ``make four-state-netlist`` the final
 netlist in Icarus from an unknown state, with the bench's PCS model on both
-receive ports. Three starts run side by side, with resets of 32, 20 and 47
-clk_core cycles and their own receive clock phases, because whether an
-unknown left at power-up settles depends on where the clocks stand when the
-resets are released. Each start holds all four resets low together and
-releases them, writes the normal and wrapped words of calendar A, ``WTR`` 2
-and CONTROL 0x033, and waits for both ports to align and both spans to
-revert. It then checks ``APS_RX`` of both ports and the count of one calendar
-sent with a BIP-8 error, raises ``rx_e_los`` until the east span is switched,
-and waits for its revert.
+receive ports. Five starts run side by side, with resets of 32, 20, 47 and
+100 clk_core cycles and of 8, the shortest power-up reset that the
+Integration chapter allows, each with its own receive clock phases, because
+whether an unknown left at power-up settles depends on where the clocks
+stand when the resets are released. Each start holds all four resets low
+together and releases them, writes the normal and wrapped words of calendar
+A, ``WTR`` 2 and CONTROL 0x033, and waits for both ports to align and both
+spans to revert. It then checks ``APS_RX`` of both ports and the count of
+one calendar sent with a BIP-8 error, raises ``rx_e_los`` until the east
+span is switched, and waits for its revert.
 
 Every output but the drop data and the bus must be known at every clk_core
 edge from edge R+3 of the power-up reset, and the AXI outputs and
 ``axi_phase`` from edge Q+4. The switch and the revert must also be seen:
 ``PSM_STATUS`` 0x114, 0x144 and 0, SF, WTR and NR in ``tx_e_oh``, looped
 blocks on tx_w only while the span is switched, and drop words with the
-port's own blocks.
+port's own blocks. A start that shows an unknown stops 400 cycles later.
 
 Icarus takes an unknown ``if`` condition as false, so the RTL can keep a
 known value where the netlist's multiplexers pass an unknown on. An unknown

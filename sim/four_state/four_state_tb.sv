@@ -593,10 +593,16 @@ module four_state_start
     failed = unknown_edges != 0 || errors != 0;
   endtask
 
+  // a start that has shown an unknown runs on for 400 cycles only, which is
+  // enough to show the outputs that it reaches and keeps a netlist run short
   initial begin
     fork
       wait (sequence_done);
       repeat (RUN_LIMIT) @(posedge clk_core);
+      begin
+        wait (unknown_edges != 0);
+        repeat (400) @(posedge clk_core);
+      end
     join_any
     #1;
     report();
@@ -608,7 +614,7 @@ endmodule
 module four_state_tb;
 
   localparam real CORE_PERIOD = 888.889;
-  localparam int STARTS = 3;
+  localparam int STARTS = 5;
 
   logic clk_core = 1'b0;
   bit [STARTS-1:0] finished;
@@ -617,24 +623,25 @@ module four_state_tb;
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
   // each start has its own reset length and receive clock phases, since
-  // whether an unknown settles depends on where the clocks stand at release
-  four_state_start #(.NUMBER(0), .RESET_CYCLES(32), .RX_E_PHASE(310.0), .RX_W_PHASE(770.0)) start_0 (
-    .clk_core (clk_core),
-    .finished (finished[0]),
-    .failed   (failed[0])
-  );
+  // whether an unknown settles depends on where the clocks stand at release;
+  // the last start has the shortest power-up reset that the integration notes
+  // allow
+  localparam logic [STARTS*8-1:0] RESET_LENGTHS = {8'd8, 8'd100, 8'd47, 8'd20, 8'd32};
+  localparam logic [STARTS*16-1:0] EAST_PHASES = {16'd310, 16'd1257, 16'd192, 16'd308, 16'd310};
+  localparam logic [STARTS*16-1:0] WEST_PHASES = {16'd770, 16'd381, 16'd748, 16'd808, 16'd770};
 
-  four_state_start #(.NUMBER(1), .RESET_CYCLES(20), .RX_E_PHASE(308.0), .RX_W_PHASE(808.0)) start_1 (
-    .clk_core (clk_core),
-    .finished (finished[1]),
-    .failed   (failed[1])
-  );
-
-  four_state_start #(.NUMBER(2), .RESET_CYCLES(47), .RX_E_PHASE(192.0), .RX_W_PHASE(748.0)) start_2 (
-    .clk_core (clk_core),
-    .finished (finished[2]),
-    .failed   (failed[2])
-  );
+  for (genvar i = 0; i < STARTS; i++) begin : g_start
+    four_state_start #(
+      .NUMBER       (i),
+      .RESET_CYCLES (RESET_LENGTHS[8*i +: 8]),
+      .RX_E_PHASE   (EAST_PHASES[16*i +: 16]),
+      .RX_W_PHASE   (WEST_PHASES[16*i +: 16])
+    ) start (
+      .clk_core (clk_core),
+      .finished (finished[i]),
+      .failed   (failed[i])
+    );
+  end
 
   initial begin
     wait (&finished);
