@@ -322,17 +322,21 @@ Open, and weaknesses found:
   violation; it is not in the flow, and did not run the ECO rounds
   (`runs/flow_26.rst`). Release 1.2's release run, its views, LEF
   comparison, sign-off and the record are still open.
-- The four-state run fails on this RTL's synthesized and placed netlists
-  (`signoff/pending`, row `four-state-netlist`). Three of its five starts from
-  an unknown state have the drop outputs of a port and the transmit data and
-  overhead unknown from clk_core edge 814, 842 or 895 (0.72 to 0.80 us), and
-  the start with an 8-cycle power-up reset has `tx_x_valid` and
-  `tx_x_cal_start` unknown from edge 701 (0.62 us). The BIP-8 fail count's
+- The four-state run fails on this RTL's synthesized, placed and final
+  netlists (`signoff/pending`, row `four-state-netlist`). Three of its five
+  starts from an unknown state have the drop outputs of a port and the
+  transmit data and overhead unknown from clk_core edge 814, 842 or 895 (0.72
+  to 0.80 us), and the start with an 8-cycle power-up reset has `tx_x_valid`
+  and `tx_x_cal_start` unknown from edge 701 (0.62 us). The BIP-8 fail count's
   handshake can keep an unknown after the power-up reset, the first BIP-8
   check after a receive reset can run before the fail count has crossed, and a
   reset of 8 cycles leaves the pacer's accumulator unknown. The RTL run
   passes, because Icarus takes an unknown `if` condition as false where the
-  netlist's gates pass the unknown on.
+  netlist's gates pass the unknown on. The final netlist names two buffers of
+  the ECO's slew rounds and their nets with a leading digit
+  (`6_4_eco_split_1`), which the Verilog writer does not escape, so Icarus
+  rejects it; its figures, the same as the others, come from a copy with those
+  names escaped.
 - Found by the bench at clk_core periods other than the two it runs (1.0 ns
   and 0.853 ns): enabling a port can count one BIP-8 errored calendar on a
   clean stream. The receive gate freezes the write side with its BIP-8 check
