@@ -121,7 +121,8 @@ proc new_name {kind} {
   set block [ord::get_db_block]
   while 1 {
     incr new_count
-    set name ${stem}_${kind}_$new_count
+    # the kind comes first, since write_verilog does not escape a name that starts with a digit
+    set name ${kind}_${stem}_$new_count
     if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
       return $name
     }
