@@ -103,7 +103,7 @@ def main():
                 f"Targets at {JUDGED_CORNER}: insertion "
                 + ", ".join(f"{clock} {ps(value)} ps" for clock, value in sorted(INSERTION_PS.items()))
                 + f", skew {ps(SKEW_PS)} ps in each domain with the bus flops and the macros' clock pins, and"
-                  " every enable meeting setup at its gate; at {CLOCK_SLEW_CORNER}, clock pin slew of"
+                + f" every enable meeting setup at its gate; at {CLOCK_SLEW_CORNER}, clock pin slew of"
                 + f" {ps(CLOCK_SLEW_PS)} ps on the registers and the macros. Arrivals are the latest at each clock pin, from the"
                   " clock's port.", ""]
     failures = []
