@@ -652,15 +652,20 @@ force while the other span is switched cuts the node off. Release 1.1 was
 made as an ECO on release 1.0's routed database, and its LEF was byte-equal
 to release 1.0's.
 
-Release 1.2 is the same function, with the forced switch in the RTL, built
-again from RTL by the whole flow as a drop-in for release 1.1. It is not yet
-built, so its views are not available; the README gives its state. For the
-chip:
+Release 1.2 has the forced switch in the RTL and three faults of the
+receive side mended, and is built again from RTL by the whole flow as a
+drop-in for release 1.1. Its design has been built to views and signed off,
+but it is not yet released; the README gives its state. For the chip:
 
 * Nothing changes at the pins. The outline and every pin's layer, rectangle
   and order must equal release 1.0's LEF, which ``make lef-check`` compares
   in ``make signoff``.
 * ``CONTROL`` bits 8 and 9 behave as in release 1.1.
+* ``BIP_ERRORS`` no longer counts an errored calendar on a clean stream when
+  a port is enabled or a disabled port sees a core reset, and ``OVERRUNS``
+  no longer counts writes that overwrote nothing after a core reset, a hunt
+  or a slip. ``RX_CONFIG`` has supported ranges (Global registers in the
+  Interface chapter).
 * ``PACE`` is written as `Transmit pacing`_ gives, before the ports are
   enabled, wherever clk_core does not run at 1.125 GHz.
 * The Liberty, netlist, SPEF and SDC views are new, because placement, the

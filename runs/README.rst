@@ -38,6 +38,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 24     ``5e7a54f``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
 25     ``5e7a54f``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
 26     ``b809171``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
+28     ``3336c13``  final      +16.8     0.0       +4.6    0         0      n/a
+29     ``fce6bff``  final      +15.52    0.0       +4.50   0         0      11,106
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -122,3 +124,12 @@ Records:
   violations after the whole block was routed again from a new global
   route; its slack and hold are the routed database's ahead of the ECO, from
   the flow's stage report, and the DRC count is the hold round's.
+- ``flow_28.rst``: runs 28 and 29, the SI pins' hold margin in the tree's
+  repair, with which the ECO's hold round and every later round routed
+  clean. Run 28 is ``3336c13`` with that repair (the RTL before the
+  receive-side mends), its figures the flow's final stage report, since its
+  sign-off stopped on the netlist's unescaped ECO names. Run 29 is ``make
+  signoff`` from a clean checkout of ``fce6bff`` with an empty build folder,
+  release 1.2's design; its slack and hold are sign-off's, its area
+  sign-off's cell area plus the macros, with ``flow_29_verdict.txt``,
+  ``trunk_report_29.rst`` and ``layout_29.png``.

@@ -9,22 +9,31 @@ through two pipeline stages. The block is built flat in ASAP7 with twelve
 `fakeregfile_64x64` macros, a 1.125 GHz core clock, full scan and regional
 clock gating. The chip carries six instances.
 
-![Final block](runs/layout_final.png)
+![Final block](runs/layout_29.png)
 
-*Final layout of run 18, the database of release 1.0 (`make layout-picture`;
-cells and fill light blue, scan flops and clock gates dark blue, macros grey,
-channel keep-outs hatched, pins red).*
+*Final layout of run 29, the tree's design built from a clean checkout
+(`flow/scripts/layout_image.py` on its final DEF; cells and fill light blue,
+scan flops and clock gates dark blue, macros grey, channel keep-outs hatched,
+pins red). Release 1.0's layout is `runs/layout_final.png`.*
 
 **Status: release 1.1 (commit `83603f9`, run 23) is the signed-off
-release. Release 1.2 is in progress and not built: the tree now holds one
-design with the forced switch in its RTL, the bench runs at two clk_core
-periods, and the flow faults of release 1.0 are fixed in the scripts, but
-every build of release 1.2 (runs 24 and 25, `runs/flow_24.rst`, and run 26,
-the candidate release run of `b809171`, `runs/flow_26.rst`) stopped in the
-ECO's hold round on 54 routing violations that no reroute removed, so
-release 1.2 has no figure past the route and no sign-off. The figures below
-are release 1.0's and 1.1's unless a row names another run; the README's
-state is that of the last commit that changes it.**
+release. The tree holds release 1.2's design: the forced switch in the RTL,
+the three receive-side faults mended (a BIP-8 errored calendar counted on a
+clean stream when a port's receive gate opens again, overruns counted for
+writes that overwrote nothing, and the fail-count handshake left unknown
+after the resets), the bench at two clk_core periods, and the flow faults of
+release 1.0 fixed. Run 29, `make signoff` from a clean checkout of `fce6bff`
+with an empty build folder, built it to GDS and views through every ECO
+round. Every project step of the run passed, and its sign-off missed only
+the record, since the cell area grew 4%; `signoff run --record` on its build
+renewed the record and ended `SIGNOFF PASS` (`runs/flow_28.rst`). The
+four-state run with receive traffic, which joined the tree during the run,
+fails two of its five starts on run 29's final netlist. The commits since `fce6bff` change no
+RTL or constraint, and no flow script in a way that changes run 29's result.
+Release 1.2 is not released: its release run and `signoff run --release`
+are open, and the four-state run's miss on the netlist stands in
+`signoff/pending`. The figures below name their run; the README's state is
+that of the last commit that changes it.**
 
 ## Releases
 
@@ -32,7 +41,7 @@ state is that of the last commit that changes it.**
 |---|---|---|---|---|
 | 1.0 | `d89def5` | the first release | `make signoff BACKEND_THREADS=7` | run 21, and again in run 23 |
 | 1.1 | `83603f9` | release 1.0 with the forced switch made as an ECO on its routed database (`eco/forced_switch.patch`, the ECO's make targets, scripts and sign-off configuration) | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8 ECO_THREADS=4` | run 23 |
-| 1.2 | not yet | the forced switch in the RTL and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8` | none yet (runs 24, 25 and 26 stopped in the ECO's hold round) |
+| 1.2 | not yet | the forced switch in the RTL, the receive-side mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | no release run yet; run 29 built and signed off the design from a clean checkout of `fce6bff` (runs 24 to 26 had stopped in the ECO's hold round) |
 
 Release 1.0's records are `runs/release_1.rst` and `runs/flow_21.rst`,
 release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`. The ECO's patch,
@@ -121,26 +130,26 @@ SIGNOFF_CORES=8 ECO_THREADS=4` from a clean checkout of `83603f9` with an
 empty build folder (3 h 55 min, exit 0), then `signoff run
 signoff/oxheart_rpe-forced_switch.toml --release` on its build.
 
-| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) |
-|---|---|---|
-| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` |
-| throughput, at least 4 blocks per cycle | 4.000 | 4.000 |
-| wrap latency, at most 8 cycles, RTL bench | 7 | 7 |
-| wrap latency, at most 8 cycles, final netlist | 7 (signal fail) | 7 (signal fail and the force) |
-| setup, worst (func, SS) | +15.07 ps | +4.29 ps (`rst_cfg_n` to the clk_cfg reset synchronizer) |
-| hold, worst (FF) | +3.80 ps | +4.01 ps |
-| slew, capacitance, fanout; register clock pin slew at TT | met; 25.7 ps | met; 25.7 ps |
-| insertion / skew, clk_core (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps |
-| trunk report | every target met | every target met |
-| static IR drop VDD / VSS, at most 3% | 1.64% / 1.70% | 1.64% / 1.70% |
-| die area, at most 22,464 um2 | 22,463.6 um2 | 22,463.6 um2 (outline and pins frozen) |
-| cells, at most 96,000 | 53,007 | 53,216 |
-| line / branch coverage, 90% | 98.6% / 95.9% | 98.6% / 96.1% |
-| mutants, all / control | 96.7% / 95.0% | 96.7% / 95.0% |
-| power, test=workload at SS (no limit) | 121.65 mW | 121.71 mW |
-| cell area | 7,974.7 um2 | 7,991.7 um2 |
-| cells added / removed / resized / moved | n/a | 480 / 271 / 26 / 0 |
-| nets rerouted | n/a | 1,251 |
+| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2's design (run 29, `fce6bff`) |
+|---|---|---|---|
+| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, with the record written by `--record`; no `--release` yet |
+| throughput, at least 4 blocks per cycle | 4.000 | 4.000 | 4.000 |
+| wrap latency, at most 8 cycles, RTL bench | 7 | 7 | 7 |
+| wrap latency, at most 8 cycles, final netlist | 7 (signal fail) | 7 (signal fail and the force) | 7 (signal fail and the force) |
+| setup, worst (func, SS) | +15.07 ps | +4.29 ps (`rst_cfg_n` to the clk_cfg reset synchronizer) | +15.52 ps (`rx_e_los` to its synchronizer) |
+| hold, worst (FF) | +3.80 ps | +4.01 ps | +4.50 ps (`write_data` to a receive macro) |
+| slew, capacitance, fanout; register clock pin slew at TT | met; 25.7 ps | met; 25.7 ps | met; 31.6 ps (macros 20.5 ps) |
+| insertion / skew, clk_core (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps | 325.8 / 44.8 ps |
+| trunk report | every target met | every target met | every target met |
+| static IR drop VDD / VSS, at most 3% | 1.64% / 1.70% | 1.64% / 1.70% | 1.71% / 1.71% |
+| die area, at most 22,464 um2 | 22,463.6 um2 | 22,463.6 um2 (outline and pins frozen) | 22,463.6 um2 (outline and pins equal release 1.0's, `make lef-check`) |
+| cells, at most 96,000 | 53,007 | 53,216 | 57,756 |
+| line / branch coverage, 90% | 98.6% / 95.9% | 98.6% / 96.1% | 98.6% / 96.1% |
+| mutants, all / control | 96.7% / 95.0% | 96.7% / 95.0% | 96.7% / 95.0% |
+| power, test=workload at SS (no limit) | 121.65 mW | 121.71 mW | 122.41 mW |
+| cell area | 7,974.7 um2 | 7,991.7 um2 | 8,296.9 um2 |
+| cells added / removed / resized / moved | n/a | 480 / 271 / 26 / 0 | n/a |
+| nets rerouted | n/a | 1,251 | n/a |
 
 Release 1.0's database of run 23 is byte-equal to run 21's, and the ECO's
 database, DEF and netlist are byte-equal to run 22's, the ECO's trial, so
@@ -156,7 +165,7 @@ eco-estimate` gave from the patch's synthesized cones (449 cells added and
 The frozen table's exceptions, the 271 cells that the patch sweeps and the
 two new flops, were generated from the patch (`make eco-frozen-list`).
 
-## Release 1.2 (in progress)
+## Release 1.2 (built, not released)
 
 Release 1.2 is the same function with the forced switch in the RTL, built
 again from RTL by the whole flow as a drop-in for release 1.1: the same
@@ -201,16 +210,31 @@ outline and pins, with release 1.0's flow faults fixed at their causes.
   (`flow/oxheart_rpe_pins.txt`, generated from release 1.0's LEF by `make
   lef-reference`); it was seen failing on a moved and on a missing pin.
 
-Open: runs 24, 25 and 26 (`runs/flow_24.rst`, `runs/flow_26.rst`) stopped
-in the ECO's hold round. The round found 108 endpoints within its 4 ps
-margin at FF, 24 of them failing (scan flops' SI pins, worst -7.0 ps after
-the route), and added 43 hold buffers; the detailed router then lost the
-access points of three untouched scan flops' SE and SI pins, and ended at 54
-violations by the new buffers' nets, which reroutes of the marked nets, of
-every signal net, and (run 26) of every signal net from a new global route
-left as they were. What was tried is under Open below. So release 1.2 has no layout, no views, no hold or setup figure after
-the ECO, no LEF comparison and no sign-off yet; the setup (+15.07 ps for 1.0, +4.29 ps for 1.1) and FF hold
-(+4.01 ps for 1.1) that it is to be set beside are in the table above.
+- **The receive-side mends.** The write side checks BIP-8 only on a
+  calendar received whole since its receive gate last opened, so an enable
+  or a core reset of a disabled port no longer counts an errored calendar on
+  a clean stream. The aligned bit that qualifies the overrun count stays low
+  while the read pointer copy is more than one entry behind the reader, so a
+  core reset, a hunt or a slip no longer counts writes that overwrote
+  nothing. The fail-count handshake holds its request low for three edges
+  after a source reset, so its loop is known after the resets. The bench
+  checks each in `test=port_disable` (40 enables at random receive phases,
+  32 core resets of a disabled port) and `test=resets` (core resets with a
+  hunt fill of 38 to 42, and core and control resets at a `PACE` of 25/26);
+  each case failed on the RTL before the mends (for instance `BIP_ERRORS`
+  0x00010005 and `OVERRUNS` 50 after a reset) and passes at both clk_core
+  periods.
+- **The ECO's hold round.** Runs 24 to 26 stopped in it on 54 routing
+  violations by the nets of 43 new hold buffers: the route took up to 12 ps
+  of hold at FF from scan SI paths launched on another clock leaf. The
+  tree's hold repair now gives the SI pins 12 ps more margin in a pass of
+  their own (`flow/scripts/repair.tcl`, 4,135 buffers in run 29). The route
+  then left one hold miss (-0.3 ps in run 29, -2.2 ps in run 28), the round
+  added 3 and 4 buffers and routed them clean in 9 and 18 minutes, and every
+  later round ended at 0 violations (`runs/flow_28.rst`).
+
+Run 29's figures are in the table above, beside the setup (+15.07 ps for
+1.0, +4.29 ps for 1.1) and FF hold (+4.01 ps for 1.1) of the releases.
 
 ## What is closed and what is open
 
@@ -291,7 +315,7 @@ Closed (release 1.1, the forced switch):
   target, and the netlist wrap latency is 7 cycles for signal fail and for
   the force (`runs/release_1_1.rst`).
 
-Closed for release 1.2 (in the tree; not yet on a built layout):
+Closed for release 1.2 (in the tree, and built and signed off in run 29):
 
 - One design: the forced switch in `rtl/`, the tree equal to release 1.1's
   patched copy, and synthesis equal to its resynthesis byte for byte.
@@ -300,52 +324,66 @@ Closed for release 1.2 (in the tree; not yet on a built layout):
   mended slew round in the flow's `eco.tcl`, the macros' clock pin end
   buffers, the trunk report's clock pin slew bar, and `make lef-check`
   (figures in `Release 1.2` above and in `runs/flow_24.rst`).
+- The receive-side faults: the BIP-8 errored calendar counted when a port's
+  receive gate opens again (which the bench had found at clk_core periods of
+  1.0 and 0.853 ns), overruns counted for writes that overwrote nothing after
+  a core reset, a hunt or a slip, and the fail-count handshake's loop left
+  unknown after the resets; each with a bench case that failed before the
+  mend.
+- The ECO's hold round, at its cause: the SI pins' hold margin in the tree's
+  repair (runs 28 and 29, `runs/flow_28.rst`). The 54 routing violations of
+  runs 24 to 26 and the three attempts inside the round are in
+  `runs/flow_24.rst` and `runs/flow_26.rst`.
+- ECO cells and nets named with a leading digit (`6_4_eco_split_1` in run
+  28), which the Verilog writer left unescaped so that Icarus rejected the
+  final netlist: the kind now comes first (`split_6_4_eco_1`).
 
 Open, and weaknesses found:
 
-- Release 1.2 is not built (`signoff/pending`, row
-  `release-1.2:eco-hold-round`). Its builds stopped in the ECO's hold round
-  on 54 routing violations by the new hold buffers' nets (`runs/flow_24.rst`,
-  `runs/flow_26.rst`). Three attempts in the round did not clear them: the
-  legalizer's padding crashes this OpenROAD; sliding each new cell to leave a
-  site free on each side (a trial on run 24's database, not committed) left
-  40, the best figure; and a fresh global and detailed route of the whole
-  block after the round's placement, which ended at 0 in a trial on run 24's
-  database whose script was lost with the machine, ended at the same 54 when
-  the flow ran it in run 26 (commit `b809171`, still in `eco.tcl`). The
-  violations stand at the same places whatever the routes, so they follow
-  from where the new buffers stand. A fourth approach goes to the cause,
-  the route's hold loss on scan paths: trial 27 on run 26's database gave
-  the SI pins 17 ps of hold margin in the tree's repair (3,791 more hold
-  buffers, +2.5% area) and its route left one hold miss at FF (-2.2 ps)
-  instead of 24 and setup at -8.4 ps instead of -45.8 ps, with no routing
-  violation; it is not in the flow, and did not run the ECO rounds
-  (`runs/flow_26.rst`). Release 1.2's release run, its views, LEF
-  comparison, sign-off and the record are still open.
-- The four-state run fails on this RTL's synthesized, placed and final
-  netlists (`signoff/pending`, row `four-state-netlist`). Three of its five
-  starts from an unknown state have the drop outputs of a port and the
-  transmit data and overhead unknown from clk_core edge 814, 842 or 895 (0.72
-  to 0.80 us), and the start with an 8-cycle power-up reset has `tx_x_valid`
-  and `tx_x_cal_start` unknown from edge 701 (0.62 us). The BIP-8 fail count's
-  handshake can keep an unknown after the power-up reset, the first BIP-8
-  check after a receive reset can run before the fail count has crossed, and a
-  reset of 8 cycles leaves the pacer's accumulator unknown. The RTL run
-  passes, because Icarus takes an unknown `if` condition as false where the
-  netlist's gates pass the unknown on. The final netlist names two buffers of
-  the ECO's slew rounds and their nets with a leading digit
-  (`6_4_eco_split_1`), which the Verilog writer does not escape, so Icarus
-  rejects it; its figures, the same as the others, come from a copy with those
-  names escaped.
-- Found by the bench at clk_core periods other than the two it runs (1.0 ns
-  and 0.853 ns): enabling a port can count one BIP-8 errored calendar on a
-  clean stream. The receive gate freezes the write side with its BIP-8 check
-  armed, and the first calendar start after the enable can then meet
-  position 9. The specification exempts only the calendar after a reset or a
-  loss of alignment. The two required periods happen to avoid the phase,
-  but the receive clock's phase is free in the chip, so this is a design
-  fault to fix under the RTL freeze rule (its failing case is a bench run at
-  1.0 ns); it is not fixed.
+- Release 1.2's release run, `make signoff` from a clean checkout of the
+  record commit with an empty build folder and `signoff run --release`, is
+  not made. `--release` needs the pending list empty.
+- The four-state run fails on the netlist in two of its five starts from an
+  unknown state (`signoff/pending`, row `four-state-netlist`; on run 29's
+  final netlist). With a 100-cycle power-up reset and one pair of receive
+  clock phases, the drop outputs of port e are unknown from clk_core edge
+  895 (0.795 us) and the transmit data from edge 897. The receive domain
+  leaves its reset while clk_cfg is still stopped, so the fail-count
+  handshake captures from an unknown request, and the write side's first
+  BIP-8 check comes before the first capture of the crossed count (at 106
+  ns). With an 8-cycle power-up reset, the shortest that the integration
+  notes allow, `tx_x_valid`, `tx_x_cal_start`, the transmit data and the
+  drop outputs are unknown from edge 701 (0.623 us): clk_cfg stops only at
+  the release, so the control registers are unknown until then, and the
+  pacer's accumulator leaves its reset unknown and stays so. In silicon both
+  settle within a few cycles; in the netlist the unknown holds itself. The
+  three other starts, the issue's case among them, pass, and so does the RTL
+  run, because Icarus takes an unknown `if` condition as false. Neither cause
+  is mended: both need a change of how the control domain's state reaches
+  the other domains at power-up.
+- After core and control resets held together for 8 cycles or more, a
+  write offered just after the release is taken by the AXI slave while
+  `axi_awready` and `axi_wready` still read low, because the outputs stay
+  held one clk_cfg edge longer than the slave after a restart; the bench's
+  master then sees a write response before its write and the write is taken
+  twice. Found by the bench of the receive-side cases (`test=resets` waits 8
+  cycles before its first access, as power-up does); no test stands for it,
+  and it is not fixed.
+- The mended overrun count misses real overruns while the read pointer copy
+  catches up: up to ceil(10D/(D-N)) clk_core cycles after an overflow slip
+  (33 at 25/36) and ceil(63D/(D-N)) after the reader aligns (207 at 25/36).
+  A real overrun there needs a fill of about 74 before the slip, or a hunt
+  fill that the specification does not support. One BIP-8 check is lost at
+  each reopening of the receive gate, and across a closed gate the tags of
+  the partial calendar count on from the frozen position (the reader's
+  one-lap wait after an enable keeps it from using them). The handshake's
+  mend rests on a destination clock faster than the source's, which holds
+  for both crossings.
+- The supported `RX_CONFIG` ranges (`doc/interface.rst`) are derived from
+  the buffer's lags with margin; trials with a scratch copy of the bench at
+  25/50, 25/36 and 25/26 gave alignment at hunt fills 2 to 57, but 62/63, the slowest clk_core
+  that the integration notes allow, is outside the bench's pacer model and
+  was not run.
 - With the receive clocks at their own period (1.279872 ns, 100 ppm fast of
   the line rate), every run except `test=slip` sees a free-running neighbour
   rather than a frequency-locked one; `test=slip` takes its offsets from the
