@@ -40,6 +40,7 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 26     ``b809171``  ECO hold   -45.8     -716.8    -7.0    0         54     n/a
 28     ``3336c13``  final      +16.8     0.0       +4.6    0         0      n/a
 29     ``fce6bff``  final      +15.52    0.0       +4.50   0         0      11,106
+30     ``6059a2f``  final      +15.52    0.0       +4.50   0         0      11,106
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -132,4 +133,6 @@ Records:
   signoff`` from a clean checkout of ``fce6bff`` with an empty build folder,
   release 1.2's design; its slack and hold are sign-off's, its area
   sign-off's cell area plus the macros, with ``flow_29_verdict.txt``,
-  ``trunk_report_29.rst`` and ``layout_29.png``.
+  ``trunk_report_29.rst`` and ``layout_29.png``. Run 30 is the same from a
+  clean checkout of ``6059a2f``, the record commit, and rebuilt run 29's
+  database byte for byte, with ``flow_30_verdict.txt``.

@@ -93,6 +93,20 @@ power, test=workload at SS      121.65 mW             122.41 mW
 The worst setup path is ``rx_e_los`` into its synchronizer, and the worst
 hold path a receive write-data flop into its macro.
 
+Run 30
+------
+
+Run 30 is ``make signoff FLOW_THREADS=6 BACKEND_THREADS=6
+SIGNOFF_CORES=6`` from a clean checkout of ``6059a2f``, the commit that
+holds run 29's record, with an empty build folder. Every stage figure
+equals run 29's, and its final database is byte-equal to run 29's, its
+netlist and DEF too, so the commits since ``fce6bff``, the ECO naming among
+them, change nothing in the layout. Its sign-off compared the record and
+ended ``SIGNOFF PASS`` with 29 checks (``flow_30_verdict.txt``), and the
+netlist wrap latency is 7 cycles. ``make signoff`` exited 1
+with one failed step, the four-state run with receive traffic on the final
+netlist, which fails starts 3 and 4 as on run 29's.
+
 Failed or unchecked
 -------------------
 
@@ -106,7 +120,7 @@ Failed or unchecked
   error. Run 28's sign-off was stopped there. Commit ``2b8a790`` puts the
   kind first. Run 29's rounds split no net, so its netlist has no such name
   and the new naming gives the same database.
-- No release run was made: ``make signoff`` from a clean checkout of the
-  record commit and ``signoff run --release`` are open.
+- ``signoff run --release`` was not run, because the pending list is not
+  empty, so run 30 is not a release run.
 - DRC ran on 48 of the die's 240 windows, the tool's sample. 45,911 markers
   in 16 rules that stock blocks break too are not judged by the tool.

@@ -28,8 +28,11 @@ round. Every project step of the run passed, and its sign-off missed only
 the record, since the cell area grew 4%; `signoff run --record` on its build
 renewed the record and ended `SIGNOFF PASS` (`runs/flow_28.rst`). The
 four-state run with receive traffic, which joined the tree during the run,
-fails two of its five starts on run 29's final netlist. The commits since `fce6bff` change no
-RTL or constraint, and no flow script in a way that changes run 29's result.
+fails two of its five starts on run 29's final netlist. Run 30, `make
+signoff` from a clean checkout of `6059a2f`, the record commit, with an
+empty build folder, rebuilt run 29's final database byte for byte, and its
+sign-off, with the record compared, ended `SIGNOFF PASS`; its only failed
+step is that four-state run on the netlist.
 Release 1.2 is not released: its release run and `signoff run --release`
 are open, and the four-state run's miss on the netlist stands in
 `signoff/pending`. The figures below name their run; the README's state is
@@ -41,7 +44,7 @@ that of the last commit that changes it.**
 |---|---|---|---|---|
 | 1.0 | `d89def5` | the first release | `make signoff BACKEND_THREADS=7` | run 21, and again in run 23 |
 | 1.1 | `83603f9` | release 1.0 with the forced switch made as an ECO on its routed database (`eco/forced_switch.patch`, the ECO's make targets, scripts and sign-off configuration) | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8 ECO_THREADS=4` | run 23 |
-| 1.2 | not yet | the forced switch in the RTL, the receive-side mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | no release run yet; run 29 built and signed off the design from a clean checkout of `fce6bff` (runs 24 to 26 had stopped in the ECO's hold round) |
+| 1.2 | not yet | the forced switch in the RTL, the receive-side mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | no release run yet; runs 29 and 30 built and signed off the design from clean checkouts of `fce6bff` and `6059a2f` (runs 24 to 26 had stopped in the ECO's hold round) |
 
 Release 1.0's records are `runs/release_1.rst` and `runs/flow_21.rst`,
 release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`. The ECO's patch,
@@ -130,9 +133,9 @@ SIGNOFF_CORES=8 ECO_THREADS=4` from a clean checkout of `83603f9` with an
 empty build folder (3 h 55 min, exit 0), then `signoff run
 signoff/oxheart_rpe-forced_switch.toml --release` on its build.
 
-| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2's design (run 29, `fce6bff`) |
+| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2's design (run 29, `fce6bff`; run 30, `6059a2f`, byte-equal) |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, with the record written by `--record`; no `--release` yet |
+| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`: 28 checks with the record written by `--record` (run 29), 29 with it compared (run 30); no `--release` yet |
 | throughput, at least 4 blocks per cycle | 4.000 | 4.000 | 4.000 |
 | wrap latency, at most 8 cycles, RTL bench | 7 | 7 | 7 |
 | wrap latency, at most 8 cycles, final netlist | 7 (signal fail) | 7 (signal fail and the force) | 7 (signal fail and the force) |
@@ -340,9 +343,9 @@ Closed for release 1.2 (in the tree, and built and signed off in run 29):
 
 Open, and weaknesses found:
 
-- Release 1.2's release run, `make signoff` from a clean checkout of the
-  record commit with an empty build folder and `signoff run --release`, is
-  not made. `--release` needs the pending list empty.
+- Release 1.2 is not released. Run 30 is `make signoff` from a clean
+  checkout of the record commit with an empty build folder, but `signoff run
+  --release` was not run, since it needs the pending list empty.
 - The four-state run fails on the netlist in two of its five starts from an
   unknown state (`signoff/pending`, row `four-state-netlist`; on run 29's
   final netlist). With a 100-cycle power-up reset and one pair of receive
