@@ -439,8 +439,13 @@ rst_core_n    Pacer, calendar position, PSM, timers, readers, add skids, drop,
 rst_cfg_n     The AXI slave and the control registers return to their reset
               values, so both ports are disabled and drain, and no span is
               forced. The core domain sees the reset values of the control
-              registers from edge R+1 on. All AXI valid and ready outputs are
-              low. Map contents are kept.
+              registers from clk_core edge R+1 on (R counted on clk_core,
+              through a synchronizer that runs while clk_cfg is stopped)
+              until the control domain's reset ends. Each receive domain
+              takes the fail count's reset value (4) within three clk_rx_x
+              edges of the next clk_core edge and keeps it until then; the
+              handshake then carries ``RX_CONFIG``'s count again. All AXI
+              valid and ready outputs are low. Map contents are kept.
 rst_rx_x_n    Port x's receive input, tagger, OAM monitor and write pointer are
               cleared. The port raises signal fail (``receive in reset``) and
               its reader hunts again after release. The first received
@@ -574,7 +579,8 @@ write of CONTROL byte 0 alone           The force bits are kept. A write that
                                         strobes byte 1 with bits 9:8 zero
                                         clears both forces.
 control reset alone (``rst_cfg_n``)     Force, ``enable_e`` and ``enable_w``
-                                        drop together at edge R+1. Both ports
+                                        drop together at clk_core edge R+1
+                                        (R counted on clk_core). Both ports
                                         are disabled and drain, and both
                                         readers report signal fail, so the
                                         forced span stays switched. The other

@@ -583,6 +583,10 @@ Crossings and resets
      - clk_cfg
      - clk_rx_x
      - request and acknowledge handshake
+   * - control reset as the core domain sees it, for the fail count
+     - clk_core
+     - clk_rx_x
+     - two-flop synchronizer; holds the handshake's destination in reset
    * - clk_core and clk_cfg
      -
      -
@@ -623,6 +627,21 @@ takes effect. The receive domains drive no port and no transfer that another
 domain counts on, and their state reaches clk_core only through
 synchronizers, so they assert at once, which also resets them while their
 clock is stopped. In test mode every domain takes its port reset directly.
+
+clk_cfg can be stopped through a power-up reset, and with the shortest one (8
+clk_core cycles) it stops only at the release, so the control registers and
+the control domain's own reset are unknown until then in a four-state
+simulation. The other domains therefore see the control reset through the
+divider's synchronizer of ``rst_cfg_n`` on clk_core, which runs throughout,
+as well as through the control domain's reset: the pin seen low covers the
+edges up to the stop, and the restart hold those after it. The core domain
+takes the control registers' reset values from that view, so the pacer
+leaves its reset with a known ratio. One register of the view is taken into
+each receive clock, and holds the fail count handshake's destination in
+reset, with the count's reset value, until the control domain's reset has
+ended; the destination thus never captures from a request that clk_cfg has
+not yet cleared, and the write side's BIP-8 checks before the first capture
+use a known count.
 
 Interface budgets
 -----------------

@@ -311,8 +311,9 @@ other span switches only if its hold-off ends before its reader aligns, and
 then reverts as above.
 
 A control reset alone clears CONTROL. The core domain sees the reset values
-from the clk_cfg edge R+1 of that reset, clk_core edge k here, so the force and
-both port enables fall together after edge k. The disabled readers set their
+from clk_core edge R+1 of that reset (R counted on clk_core), edge k here, so
+the force and both port enables fall together after edge k. The disabled
+readers set their
 sf registers at edge k+1, and the forced span is in SIGNAL_FAIL from edge k+2
 on. So is the other span if it was switched, and also if it was in IDLE,
 because ``HOLDOFF`` is seen as 0. A span that was already in HOLDOFF keeps

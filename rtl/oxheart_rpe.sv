@@ -91,6 +91,8 @@ module oxheart_rpe
   logic core_reset;
   logic cfg_sync_reset;
   logic cfg_reset;
+  logic cfg_reset_core;
+  logic cfg_reset_core_registered;
   logic cfg_output_reset;
   logic clk_cfg;
 
@@ -108,7 +110,9 @@ module oxheart_rpe
     .cfg_sync_reset   (cfg_sync_reset),
     .test_mode        (test_mode),
     .cfg_clock        (clk_cfg),
-    .cfg_reset        (cfg_reset),
+    .cfg_reset                 (cfg_reset),
+    .cfg_reset_core            (cfg_reset_core),
+    .cfg_reset_core_registered (cfg_reset_core_registered),
     .cfg_output_reset (cfg_output_reset),
     .axi_phase        (axi_phase)
   );
@@ -300,6 +304,7 @@ module oxheart_rpe
   rpe_control u_control_registers (
     .clock             (clk_cfg),
     .reset             (cfg_reset),
+    .core_view_reset   (cfg_reset_core),
     .core_reset        (core_reset),
     .receive_reset     ({west_rx_reset, east_rx_reset}),
     .axi_awaddr        (axi_awaddr),
@@ -449,17 +454,30 @@ module oxheart_rpe
     .edge_passed (east_receive_rx_edge_passed)
   );
 
-  // the fail count is a number, so it crosses by handshake, not bit by bit
+  // the fail count is a number, so it crosses by handshake, not bit by bit;
+  // its destination is held in reset, with the count's reset value, while
+  // the control domain is in reset, so that it never captures from a request
+  // that clk_cfg has not yet cleared (clk_cfg can be stopped at power-up
+  // while this domain leaves its reset)
   logic [3:0] east_bip_fail_count;
+  logic       east_cfg_reset_seen;
+
+  rpe_sync_bit u_receive_e_cfg_reset_sync (
+    .clock    (east_receive_rx_clock),
+    .data_in  (cfg_reset_core_registered),
+    .data_out (east_cfg_reset_seen)
+  );
 
   rpe_handshake #(
-    .WIDTH (4)
+    .WIDTH      (4),
+    .DATA_RESET (1'b1),
+    .RESET_DATA (4'd4)
   ) u_receive_e_fail_count (
     .source_clock       (clk_cfg),
     .source_reset       (cfg_reset),
     .source_data        (bip_fail_count),
     .destination_clock  (east_receive_rx_clock),
-    .destination_reset  (east_rx_reset),
+    .destination_reset  (east_rx_reset | east_cfg_reset_seen),
     .destination_data   (east_bip_fail_count),
     .destination_update ()
   );
@@ -697,17 +715,30 @@ module oxheart_rpe
     .edge_passed (west_receive_rx_edge_passed)
   );
 
-  // the fail count is a number, so it crosses by handshake, not bit by bit
+  // the fail count is a number, so it crosses by handshake, not bit by bit;
+  // its destination is held in reset, with the count's reset value, while
+  // the control domain is in reset, so that it never captures from a request
+  // that clk_cfg has not yet cleared (clk_cfg can be stopped at power-up
+  // while this domain leaves its reset)
   logic [3:0] west_bip_fail_count;
+  logic       west_cfg_reset_seen;
+
+  rpe_sync_bit u_receive_w_cfg_reset_sync (
+    .clock    (west_receive_rx_clock),
+    .data_in  (cfg_reset_core_registered),
+    .data_out (west_cfg_reset_seen)
+  );
 
   rpe_handshake #(
-    .WIDTH (4)
+    .WIDTH      (4),
+    .DATA_RESET (1'b1),
+    .RESET_DATA (4'd4)
   ) u_receive_w_fail_count (
     .source_clock       (clk_cfg),
     .source_reset       (cfg_reset),
     .source_data        (bip_fail_count),
     .destination_clock  (west_receive_rx_clock),
-    .destination_reset  (west_rx_reset),
+    .destination_reset  (west_rx_reset | west_cfg_reset_seen),
     .destination_data   (west_bip_fail_count),
     .destination_update ()
   );

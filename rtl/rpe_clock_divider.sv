@@ -6,6 +6,8 @@ module rpe_clock_divider (
   input  logic test_mode,
   output logic cfg_clock,
   output logic cfg_reset,
+  output logic cfg_reset_core,
+  output logic cfg_reset_core_registered,
   output logic cfg_output_reset,
   output logic axi_phase
 );
@@ -68,6 +70,20 @@ module rpe_clock_divider (
   /* verilator lint_on BLKSEQ */
 
   assign cfg_reset = cfg_sync_reset | (restart_hold[1] & ~test_mode);
+
+  // the control reset as the other domains see it: from the clk_core edge
+  // that shows rst_cfg_n low through its synchronizer on, and for as long as
+  // the control domain is in reset; at power-up clk_cfg may not have run, and
+  // its stop may come only at the release (an 8-cycle reset), so that the
+  // control registers and cfg_reset are unknown until then, while this view
+  // is known from the second clk_core edge of the reset on: the pin seen low
+  // covers the edges up to the stop, and the restart hold those after it
+  assign cfg_reset_core = cfg_reset | (~cfg_port_reset_n_seen & ~test_mode);
+
+  // one register of it, for the synchronizers of the receive domains
+  always_ff @(posedge core_clock) begin
+    cfg_reset_core_registered <= cfg_reset_core;
+  end
 
   // the AXI outputs are gated from clk_cfg registers alone, because the restart
   // hold is a clk_core register and would leave the 710 ps output budget only

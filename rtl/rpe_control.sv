@@ -1,6 +1,7 @@
 module rpe_control (
   input  logic             clock,
   input  logic             reset,
+  input  logic             core_view_reset,
   input  logic             core_reset,
   input  logic [1:0]       receive_reset,
 
@@ -239,23 +240,24 @@ module rpe_control (
     end
   end
 
-  // the core domain sees the reset values for as long as this domain is in
-  // reset, also while a stopped clk_cfg has not yet cleared the registers;
-  // the fail count crosses to the receive domains by a handshake of this
-  // domain, which loads it only after the reset, so it is taken straight from
-  // its register
-  assign port_enable = reset ? '0 : port_enable_stored;
-  assign steer = reset ? 1'b0 : steer_stored;
-  assign forced = reset ? '0 : forced_stored;
-  assign calendar_b = reset ? 1'b0 : calendar_b_stored;
-  assign node_id = reset ? '0 : node_id_stored;
-  assign numerator = reset ? 6'd25 : numerator_stored;
-  assign denominator = reset ? 6'd36 : denominator_stored;
-  assign holdoff = reset ? 16'd0 : holdoff_stored;
-  assign wtr = reset ? 16'd256 : wtr_stored;
-  assign high_watermark = reset ? 6'd44 : high_watermark_stored;
-  assign low_watermark = reset ? 6'd20 : low_watermark_stored;
-  assign hunt_fill = reset ? 6'd32 : hunt_fill_stored;
+  // the core domain sees the reset values while the control reset as it sees
+  // it (core_view_reset) is set: from the clk_core edge that shows rst_cfg_n low,
+  // also while a stopped clk_cfg has not yet cleared the registers; the fail
+  // count crosses to the receive domains by a handshake of this domain, whose
+  // destination takes the reset value while this domain is in reset, so it is
+  // taken straight from its register
+  assign port_enable = core_view_reset ? '0 : port_enable_stored;
+  assign steer = core_view_reset ? 1'b0 : steer_stored;
+  assign forced = core_view_reset ? '0 : forced_stored;
+  assign calendar_b = core_view_reset ? 1'b0 : calendar_b_stored;
+  assign node_id = core_view_reset ? '0 : node_id_stored;
+  assign numerator = core_view_reset ? 6'd25 : numerator_stored;
+  assign denominator = core_view_reset ? 6'd36 : denominator_stored;
+  assign holdoff = core_view_reset ? 16'd0 : holdoff_stored;
+  assign wtr = core_view_reset ? 16'd256 : wtr_stored;
+  assign high_watermark = core_view_reset ? 6'd44 : high_watermark_stored;
+  assign low_watermark = core_view_reset ? 6'd20 : low_watermark_stored;
+  assign hunt_fill = core_view_reset ? 6'd32 : hunt_fill_stored;
 
   // map holding registers and write port
   logic [1:0][31:0] holding;

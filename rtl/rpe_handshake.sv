@@ -1,5 +1,8 @@
 module rpe_handshake #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  // with DATA_RESET set, the destination word takes RESET_DATA in its reset
+  parameter bit               DATA_RESET = 1'b0,
+  parameter logic [WIDTH-1:0] RESET_DATA = '0
 ) (
   input  logic             source_clock,
   input  logic             source_reset,
@@ -72,9 +75,19 @@ module rpe_handshake #(
 
   assign capture = request_seen != acknowledge;
 
-  always_ff @(posedge destination_clock) begin
-    if (capture) begin
-      destination_data <= held;
+  if (DATA_RESET) begin : g_data_reset
+    always_ff @(posedge destination_clock) begin
+      if (destination_reset) begin
+        destination_data <= RESET_DATA;
+      end else if (capture) begin
+        destination_data <= held;
+      end
+    end
+  end else begin : g_data_kept
+    always_ff @(posedge destination_clock) begin
+      if (capture) begin
+        destination_data <= held;
+      end
     end
   end
 
