@@ -547,7 +547,9 @@ with clk_core running.
 clk_cfg stops, low, while the core domain is in reset and ``rst_cfg_n`` has
 been low for at least eight clk_core cycles, so the AXI master sees
 ``axi_phase`` low until one of the two is released. The control domain is
-held in reset for the first two clk_cfg edges after the clock restarts. In
+held in reset, with its AXI ready and valid outputs low, for the first three
+clk_cfg edges after the clock restarts, so the first transfer can complete
+at the fourth. In
 test mode each domain takes its reset pin directly, past its synchronizer,
 and clk_cfg never stops.
 

@@ -458,7 +458,10 @@ rst_rx_x_n    Port x's receive input, tagger, OAM monitor and write pointer are
 clk_cfg stops, low, only while the core domain is in reset and rst_cfg_n has
 been low for at least eight clk_core cycles, so that the control domain
 is in reset before its clock stops. Release of either reset restarts clk_cfg
-at once. In test mode clk_cfg never stops.
+at once. The control domain then stays in reset, with its AXI valid and ready
+outputs low, for the first three clk_cfg edges after the restart. A
+transfer offered when both resets are released together completes at the
+fourth, clk_core edge Q+9. In test mode clk_cfg never stops.
 
 Port enable and disable
 -----------------------

@@ -50,8 +50,9 @@ module rpe_clock_divider (
   // synthesis, and it is read only here, before its update
   //
   // the control domain is held in reset for the first two rising clk_cfg edges
-  // after a stop, because its synchronizer was not clocked during the stop and
-  // may not have asserted, after power-up in particular
+  // after a stop (three with the copy below), because its synchronizer was not
+  // clocked during the stop and may not have asserted, after power-up in
+  // particular
   //
   // test mode keeps the divider running whatever the stop register holds
   /* verilator lint_off BLKSEQ */
@@ -69,7 +70,19 @@ module rpe_clock_divider (
   end
   /* verilator lint_on BLKSEQ */
 
-  assign cfg_reset = cfg_sync_reset | (restart_hold[1] & ~test_mode);
+  // the AXI outputs are gated from clk_cfg registers alone, because the restart
+  // hold is a clk_core register and would leave the 710 ps output budget only
+  // one clk_core period; the copy lags the hold by one clk_cfg edge, so the
+  // outputs stay low for one edge longer after a restart, and the control
+  // domain stays in reset for that edge too, so that the slave never takes a
+  // transfer while its ready outputs still read low
+  logic restart_hold_seen;
+
+  always_ff @(posedge cfg_clock) begin
+    restart_hold_seen <= restart_hold[1] & ~test_mode;
+  end
+
+  assign cfg_reset = cfg_sync_reset | (restart_hold[1] & ~test_mode) | restart_hold_seen;
 
   // the control reset as the other domains see it: from the clk_core edge
   // that shows rst_cfg_n low through its synchronizer on, and for as long as
@@ -83,16 +96,6 @@ module rpe_clock_divider (
   // one register of it, for the synchronizers of the receive domains
   always_ff @(posedge core_clock) begin
     cfg_reset_core_registered <= cfg_reset_core;
-  end
-
-  // the AXI outputs are gated from clk_cfg registers alone, because the restart
-  // hold is a clk_core register and would leave the 710 ps output budget only
-  // one clk_core period; the copy lags the hold by one clk_cfg edge, so the
-  // outputs stay low for one edge longer after a restart, never shorter
-  logic restart_hold_seen;
-
-  always_ff @(posedge cfg_clock) begin
-    restart_hold_seen <= restart_hold[1] & ~test_mode;
   end
 
   assign cfg_output_reset = cfg_sync_reset | restart_hold_seen;

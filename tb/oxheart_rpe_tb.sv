@@ -1175,11 +1175,15 @@ module oxheart_rpe_tb;
       release_edge = now() + 1;
       control = 32'h0;
 
-      // A write offered at the first clk_cfg edges after the restart is
-      // taken while awready and wready still read low, so the first access
-      // waits 8 cycles, as after power-up.
-      cycles(8);
+      // first access at the release, taken at the fourth clk_cfg edge after
+      // the restart (Q+9); a netlist simulated without delays takes it at
+      // Q+7, because its restart hold copy on clk_cfg samples the hold that
+      // the same clk_core edge has just updated
       reg_write(REG_WTR, 32'(wtr_ticks));
+      if (u_axi.write_taken_edge - release_edge != 9 && u_axi.write_taken_edge - release_edge != 7) begin
+        fail($sformatf("first write after the stopped clk_cfg taken at Q+%0d, not Q+9",
+                       u_axi.write_taken_edge - release_edge));
+      end
       program_pace();
       reenable(2'b11);
 
