@@ -561,26 +561,26 @@ chain changes clock. The chains are stitched by location after placement and
 given to the domains in a fixed order. The flop counts and lengths below are
 those of ``build/flow/scan_chains.txt``, which the scan stitch writes at
 placement. They depend on the RTL and on the number of chains, not on the
-order of the flops. The scan shift simulation of run 18's final netlist
-passed through all 32 chains, 10,305 flops.
+order of the flops. The scan shift simulation of run 32's final netlist
+passed through all 32 chains, 10,322 flops.
 
 ==========  ==========================  ======  ======  =============  ==========
 domain      ports                       flops   chains  longest chain  shift clock
 ==========  ==========================  ======  ======  =============  ==========
-clk_core    ``scan_in[25:0]``,          8,981   26      346            clk_core
+clk_core    ``scan_in[25:0]``,          8,982   26      346            clk_core
             ``scan_out[25:0]``
-clk_rx_e    ``scan_in[27:26]``,         496     2       248            clk_rx_e
+clk_rx_e    ``scan_in[27:26]``,         501     2       251            clk_rx_e
             ``scan_out[27:26]``
-clk_rx_w    ``scan_in[29:28]``,         496     2       248            clk_rx_w
+clk_rx_w    ``scan_in[29:28]``,         501     2       251            clk_rx_w
             ``scan_out[29:28]``
-clk_cfg     ``scan_in[31:30]``,         332     2       166            clk_cfg
+clk_cfg     ``scan_in[31:30]``,         338     2       169            clk_cfg
             ``scan_out[31:30]``
 ==========  ==========================  ======  ======  =============  ==========
 
 clk_cfg is still divided from clk_core in shift, and its chains shift at
 half the clk_core rate. A load of 346 clk_core cycles gives 173 clk_cfg
 edges, which fills the clk_cfg chains as well as the clk_core chains, and the
-receive chains need 248 cycles of their own clock. The divider's own flop
+receive chains need 251 cycles of their own clock. The divider's own flop
 makes clk_cfg and is the one flop outside the chains. Every scan flop shifts
 through its inverting output, so a chain inverts its data once per flop. The
 order and inversions of every chain are in ``build/flow/scan_chains.json``.
@@ -654,8 +654,8 @@ force while the other span is switched cuts the node off. Release 1.1 was
 made as an ECO on release 1.0's routed database, and its LEF was byte-equal
 to release 1.0's.
 
-Release 1.2 has the forced switch in the RTL and three faults of the
-receive side mended, and is built again from RTL by the whole flow as a
+Release 1.2 has the forced switch in the RTL, three faults of the receive
+side and two of the resets mended, and is built again from RTL by the whole flow as a
 drop-in for release 1.1. Its design has been built to views and signed off,
 but it is not yet released; the README gives its state. For the chip:
 
@@ -668,6 +668,15 @@ but it is not yet released; the README gives its state. For the chip:
   no longer counts writes that overwrote nothing after a core reset, a hunt
   or a slip. ``RX_CONFIG`` has supported ranges (Global registers in the
   Interface chapter).
+* After core and control resets long enough to stop clk_cfg, the control
+  domain stays in reset for three clk_cfg edges after the restart, as its
+  AXI outputs always did, so a transfer offered at the release is taken at
+  the fourth (clk_core edge Q+9). Release 1.1 took a write at the third while
+  ``axi_awready`` and ``axi_wready`` still read low.
+* The core domain sees the control registers' reset values from the second
+  clk_core edge at which ``rst_cfg_n`` is sampled low, also while clk_cfg is
+  stopped, and the receive domains the fail count's reset value, so that
+  every register leaves the shortest power-up reset known.
 * ``PACE`` is written as `Transmit pacing`_ gives, before the ports are
   enabled, wherever clk_core does not run at 1.125 GHz.
 * The Liberty, netlist, SPEF and SDC views are new, because placement, the
