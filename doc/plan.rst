@@ -1173,12 +1173,13 @@ show in the netlist run alone.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``60f7958``, the last commit that changed
-``rtl/``, after whole sign-off run 1 on the routed block called for no RTL
-change (its two misses, slew on the scan-out nets and static IR drop, are in
-the layout). The final outline is 156.978 um wide by 143.100 um high, a die
-of 22,464 um2 (ratio 1.10). After freeze, an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL was frozen at commit ``60f7958``, after whole sign-off run 1 on the
+routed block called for no RTL change (its two misses, slew on the scan-out
+nets and static IR drop, are in the layout). The final outline is 156.978 um
+wide by 143.100 um high, a die of 22,464 um2 (ratio 1.10). After freeze, an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit. The forced switch and release 1.2's receive-side and reset
+mends are the changes since, each with the test that failed before it.
 
 The block is one flat level, so the flat timing of the sign-off run is the
 block's sign-off timing itself; there is no hierarchy whose timing views

@@ -41,6 +41,8 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 28     ``3336c13``  final      +16.8     0.0       +4.6    0         0      n/a
 29     ``fce6bff``  final      +15.52    0.0       +4.50   0         0      11,106
 30     ``6059a2f``  final      +15.52    0.0       +4.50   0         0      11,106
+31     ``6d8d736``  final      +15.13    0.0       +4.25   0         0      11,106
+32     ``90a2924``  final      +15.85    0.0       +4.58   0         0      11,122
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -136,3 +138,10 @@ Records:
   ``trunk_report_29.rst`` and ``layout_29.png``. Run 30 is the same from a
   clean checkout of ``6059a2f``, the record commit, and rebuilt run 29's
   database byte for byte, with ``flow_30_verdict.txt``.
+- ``flow_31.rst``: runs 31 and 32, ``make signoff`` from clean checkouts of
+  ``6d8d736`` (the control reset view for the four-state run's two misses)
+  and ``90a2924`` (with the control domain held in reset for the restart
+  hold copy's edge) with empty build folders; slack and hold sign-off's,
+  area sign-off's cell area plus the macros, with ``flow_31_verdict.txt``,
+  ``flow_32_verdict.txt`` (with the ``--record`` run on run 32's build),
+  ``trunk_report_32.rst`` and ``layout_32.png``.

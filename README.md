@@ -9,9 +9,9 @@ through two pipeline stages. The block is built flat in ASAP7 with twelve
 `fakeregfile_64x64` macros, a 1.125 GHz core clock, full scan and regional
 clock gating. The chip carries six instances.
 
-![Final block](runs/layout_29.png)
+![Final block](runs/layout_32.png)
 
-*Final layout of run 29, the tree's design built from a clean checkout
+*Final layout of run 32, the tree's design built from a clean checkout
 (`flow/scripts/layout_image.py` on its final DEF; cells and fill light blue,
 scan flops and clock gates dark blue, macros grey, channel keep-outs hatched,
 pins red). Release 1.0's layout is `runs/layout_final.png`.*
@@ -21,22 +21,18 @@ release. The tree holds release 1.2's design: the forced switch in the RTL,
 the three receive-side faults mended (a BIP-8 errored calendar counted on a
 clean stream when a port's receive gate opens again, overruns counted for
 writes that overwrote nothing, and the fail-count handshake left unknown
-after the resets), the bench at two clk_core periods, and the flow faults of
-release 1.0 fixed. Run 29, `make signoff` from a clean checkout of `fce6bff`
-with an empty build folder, built it to GDS and views through every ECO
-round. Every project step of the run passed, and its sign-off missed only
-the record, since the cell area grew 4%; `signoff run --record` on its build
-renewed the record and ended `SIGNOFF PASS` (`runs/flow_28.rst`). The
-four-state run with receive traffic, which joined the tree during the run,
-fails two of its five starts on run 29's final netlist. Run 30, `make
-signoff` from a clean checkout of `6059a2f`, the record commit, with an
-empty build folder, rebuilt run 29's final database byte for byte, and its
-sign-off, with the record compared, ended `SIGNOFF PASS`; its only failed
-step is that four-state run on the netlist.
-Release 1.2 is not released: its release run and `signoff run --release`
-are open, and the four-state run's miss on the netlist stands in
-`signoff/pending`. The figures below name their run; the README's state is
-that of the last commit that changes it.**
+after the resets), the four-state run's two misses on the netlist and a
+write taken while the AXI ready outputs read low after a restart of clk_cfg
+mended, the bench at two clk_core periods, and the flow faults of release
+1.0 fixed. Run 32, `make signoff` from a clean checkout of `90a2924` with an
+empty build folder, built it to GDS and views. Every project step passed,
+the four-state run on the final netlist among them, and its sign-off missed
+only the record (8 more excepted endpoints, 2.2% more wire); `signoff run
+--record` on its build renewed the record in commit `4830e64` and ended
+`SIGNOFF PASS` (`runs/flow_31.rst`). The pending list is empty. Release 1.2
+is not released: its release run, from a clean checkout of `4830e64`, and
+`signoff run --release` are open. The figures below name their run; the
+README's state is that of the last commit that changes it.**
 
 ## Releases
 
@@ -44,7 +40,7 @@ that of the last commit that changes it.**
 |---|---|---|---|---|
 | 1.0 | `d89def5` | the first release | `make signoff BACKEND_THREADS=7` | run 21, and again in run 23 |
 | 1.1 | `83603f9` | release 1.0 with the forced switch made as an ECO on its routed database (`eco/forced_switch.patch`, the ECO's make targets, scripts and sign-off configuration) | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8 ECO_THREADS=4` | run 23 |
-| 1.2 | not yet | the forced switch in the RTL, the receive-side mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | no release run yet; runs 29 and 30 built and signed off the design from clean checkouts of `fce6bff` and `6059a2f` (runs 24 to 26 had stopped in the ECO's hold round) |
+| 1.2 | not yet | the forced switch in the RTL, the receive-side and reset mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | no release run yet; run 32 built and signed off the design from a clean checkout of `90a2924` (runs 29 to 31 built earlier states, runs 24 to 26 stopped in the ECO's hold round) |
 
 Release 1.0's records are `runs/release_1.rst` and `runs/flow_21.rst`,
 release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`. The ECO's patch,
@@ -133,24 +129,24 @@ SIGNOFF_CORES=8 ECO_THREADS=4` from a clean checkout of `83603f9` with an
 empty build folder (3 h 55 min, exit 0), then `signoff run
 signoff/oxheart_rpe-forced_switch.toml --release` on its build.
 
-| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2's design (run 29, `fce6bff`; run 30, `6059a2f`, byte-equal) |
+| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2's design (run 32, `90a2924`) |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`: 28 checks with the record written by `--record` (run 29), 29 with it compared (run 30); no `--release` yet |
+| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with the record written by `--record` (run 32); no `--release` yet |
 | throughput, at least 4 blocks per cycle | 4.000 | 4.000 | 4.000 |
 | wrap latency, at most 8 cycles, RTL bench | 7 | 7 | 7 |
 | wrap latency, at most 8 cycles, final netlist | 7 (signal fail) | 7 (signal fail and the force) | 7 (signal fail and the force) |
-| setup, worst (func, SS) | +15.07 ps | +4.29 ps (`rst_cfg_n` to the clk_cfg reset synchronizer) | +15.52 ps (`rx_e_los` to its synchronizer) |
-| hold, worst (FF) | +3.80 ps | +4.01 ps | +4.50 ps (`write_data` to a receive macro) |
-| slew, capacitance, fanout; register clock pin slew at TT | met; 25.7 ps | met; 25.7 ps | met; 31.6 ps (macros 20.5 ps) |
-| insertion / skew, clk_core (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps | 325.8 / 44.8 ps |
+| setup, worst (func, SS) | +15.07 ps | +4.29 ps (`rst_cfg_n` to the clk_cfg reset synchronizer) | +15.85 ps (`rx_w_los` to its synchronizer) |
+| hold, worst (FF) | +3.80 ps | +4.01 ps | +4.58 ps (a bus flop into a mirror flop's SI pin) |
+| slew, capacitance, fanout; register clock pin slew at TT | met; 25.7 ps | met; 25.7 ps | met; 42.9 ps (macros 20.6 ps) |
+| insertion / skew, clk_core (SS) | 329.1 / 75.6 ps | 330.1 / 76.0 ps | 335.1 / 53.6 ps |
 | trunk report | every target met | every target met | every target met |
-| static IR drop VDD / VSS, at most 3% | 1.64% / 1.70% | 1.64% / 1.70% | 1.71% / 1.71% |
+| static IR drop VDD / VSS, at most 3% | 1.64% / 1.70% | 1.64% / 1.70% | 1.74% / 1.71% |
 | die area, at most 22,464 um2 | 22,463.6 um2 | 22,463.6 um2 (outline and pins frozen) | 22,463.6 um2 (outline and pins equal release 1.0's, `make lef-check`) |
-| cells, at most 96,000 | 53,007 | 53,216 | 57,756 |
-| line / branch coverage, 90% | 98.6% / 95.9% | 98.6% / 96.1% | 98.6% / 96.1% |
-| mutants, all / control | 96.7% / 95.0% | 96.7% / 95.0% | 96.7% / 95.0% |
-| power, test=workload at SS (no limit) | 121.65 mW | 121.71 mW | 122.41 mW |
-| cell area | 7,974.7 um2 | 7,991.7 um2 | 8,296.9 um2 |
+| cells, at most 96,000 | 53,007 | 53,216 | 57,439 |
+| line / branch coverage, 90% | 98.6% / 95.9% | 98.6% / 96.1% | 98.7% / 96.2% |
+| mutants, all / control | 96.7% / 95.0% | 96.7% / 95.0% | 93.3% / 95.0% |
+| power, test=workload at SS (no limit) | 121.65 mW | 121.71 mW | 122.44 mW |
+| cell area | 7,974.7 um2 | 7,991.7 um2 | 8,312.7 um2 |
 | cells added / removed / resized / moved | n/a | 480 / 271 / 26 / 0 | n/a |
 | nets rerouted | n/a | 1,251 | n/a |
 
@@ -220,7 +216,12 @@ outline and pins, with release 1.0's flow faults fixed at their causes.
   while the read pointer copy is more than one entry behind the reader, so a
   core reset, a hunt or a slip no longer counts writes that overwrote
   nothing. The fail-count handshake holds its request low for three edges
-  after a source reset, so its loop is known after the resets. The bench
+  after a source reset, so its loop is known after the resets, and its
+  destination stays in reset, with the count's reset value, while the
+  control reset as clk_core sees it is set, so it never captures from a
+  request that a stopped clk_cfg has left unknown. The core takes the
+  control registers' reset values from the same view, so the pacer leaves
+  the shortest power-up reset with a known ratio. The bench
   checks each in `test=port_disable` (40 enables at random receive phases,
   32 core resets of a disabled port) and `test=resets` (core resets with a
   hunt fill of 38 to 42, and core and control resets at a `PACE` of 25/26);
@@ -236,8 +237,10 @@ outline and pins, with release 1.0's flow faults fixed at their causes.
   added 3 and 4 buffers and routed them clean in 9 and 18 minutes, and every
   later round ended at 0 violations (`runs/flow_28.rst`).
 
-Run 29's figures are in the table above, beside the setup (+15.07 ps for
-1.0, +4.29 ps for 1.1) and FF hold (+4.01 ps for 1.1) of the releases.
+Run 32's figures are in the table above, beside the setup (+15.07 ps for
+1.0, +4.29 ps for 1.1) and FF hold (+4.01 ps for 1.1) of the releases. Run
+29 had built the design before the reset mends (+15.52 ps, +4.50 ps,
+`runs/flow_28.rst`).
 
 ## What is closed and what is open
 
@@ -318,7 +321,7 @@ Closed (release 1.1, the forced switch):
   target, and the netlist wrap latency is 7 cycles for signal fail and for
   the force (`runs/release_1_1.rst`).
 
-Closed for release 1.2 (in the tree, and built and signed off in run 29):
+Closed for release 1.2 (in the tree, and built and signed off in run 32):
 
 - One design: the forced switch in `rtl/`, the tree equal to release 1.1's
   patched copy, and synthesis equal to its resynthesis byte for byte.
@@ -333,6 +336,18 @@ Closed for release 1.2 (in the tree, and built and signed off in run 29):
   a core reset, a hunt or a slip, and the fail-count handshake's loop left
   unknown after the resets; each with a bench case that failed before the
   mend.
+- The four-state run's two misses on the netlist (starts 3 and 4, on run
+  29's final netlist): the core takes the control registers' reset values,
+  and the fail count handshake's destination is held in reset, while the
+  control reset as clk_core sees it is set, which covers a power-up reset
+  through a stopped clk_cfg. All five starts pass on the RTL and on the
+  final netlists of runs 31 and 32 (`runs/flow_31.rst`).
+- A write taken while `axi_awready` and `axi_wready` read low after core
+  and control resets that stop clk_cfg: the control domain now stays in
+  reset for the edge by which the restart hold copy holds its AXI outputs
+  low. `test=resets` offers its first access at the release and checks the
+  edge at which it is taken; before the mend it failed with a write response
+  before the write.
 - The ECO's hold round, at its cause: the SI pins' hold margin in the tree's
   repair (runs 28 and 29, `runs/flow_28.rst`). The 54 routing violations of
   runs 24 to 26 and the three attempts inside the round are in
@@ -343,35 +358,9 @@ Closed for release 1.2 (in the tree, and built and signed off in run 29):
 
 Open, and weaknesses found:
 
-- Release 1.2 is not released. Run 30 is `make signoff` from a clean
-  checkout of the record commit with an empty build folder, but `signoff run
-  --release` was not run, since it needs the pending list empty.
-- The four-state run fails on the netlist in two of its five starts from an
-  unknown state (`signoff/pending`, row `four-state-netlist`; on run 29's
-  final netlist). With a 100-cycle power-up reset and one pair of receive
-  clock phases, the drop outputs of port e are unknown from clk_core edge
-  895 (0.795 us) and the transmit data from edge 897. The receive domain
-  leaves its reset while clk_cfg is still stopped, so the fail-count
-  handshake captures from an unknown request, and the write side's first
-  BIP-8 check comes before the first capture of the crossed count (at 106
-  ns). With an 8-cycle power-up reset, the shortest that the integration
-  notes allow, `tx_x_valid`, `tx_x_cal_start`, the transmit data and the
-  drop outputs are unknown from edge 701 (0.623 us): clk_cfg stops only at
-  the release, so the control registers are unknown until then, and the
-  pacer's accumulator leaves its reset unknown and stays so. In silicon both
-  settle within a few cycles; in the netlist the unknown holds itself. The
-  three other starts, the issue's case among them, pass, and so does the RTL
-  run, because Icarus takes an unknown `if` condition as false. Neither cause
-  is mended: both need a change of how the control domain's state reaches
-  the other domains at power-up.
-- After core and control resets held together for 8 cycles or more, a
-  write offered just after the release is taken by the AXI slave while
-  `axi_awready` and `axi_wready` still read low, because the outputs stay
-  held one clk_cfg edge longer than the slave after a restart; the bench's
-  master then sees a write response before its write and the write is taken
-  twice. Found by the bench of the receive-side cases (`test=resets` waits 8
-  cycles before its first access, as power-up does); no test stands for it,
-  and it is not fixed.
+- Release 1.2 is not released: its release run, `make signoff` from a
+  clean checkout of the record commit `4830e64` with an empty build folder,
+  and `signoff run --release` on it, are open. The pending list is empty.
 - The mended overrun count misses real overruns while the read pointer copy
   catches up: up to ceil(10D/(D-N)) clk_core cycles after an overflow slip
   (33 at 25/36) and ceil(63D/(D-N)) after the reader aligns (207 at 25/36).
@@ -415,17 +404,22 @@ Open, and weaknesses found:
   and the new trunk report fails on it). Sign-off limits only the registers'
   clock pins, and the macros' Liberty limits pass. Release 1.2's tree gives
   19.6 to 21.6 ps on the routed database (run 24).
-- Two mutants survive in the draw over all modules, and no test can catch
-  them (again in the draw on this tree, `make ci`'s mutants: 96.7% and
-  95.0%): a reset term of the loopback gate enable (the loopback region has
-  no register with a reset, and every looped lane is reloaded at least three
-  edges after its gate opens), and the one-edge lag of the restart hold copy
-  on the AXI outputs (the interface allows either edge). Release 1.1's draw
-  in the changed modules left three: the same loopback reset term, clk_cfg
-  inverted on port w's receive-reset synchronizer (half a clk_cfg cycle on a
-  status whose latency the specification leaves free), and one bit of the
-  loopback hold count inverted while idle (extra clock edges on registers
-  that are unused then).
+- Three mutants survive in the draw on this tree (`make ci`'s mutants: 28
+  of 30 over all modules and 19 of 20 in control logic), and no test can
+  catch them: a reset term of the loopback gate enable (the loopback region
+  has no register with a reset, and every looped lane is reloaded at least
+  three edges after its gate opens); the core's view of `steer` set during
+  a control reset (both ports are disabled from the same edge, so no block
+  leaves with the variant that it selects); and the restart hold copy's
+  `~test_mode` stuck at 1, which takes the first transfer after a stopped
+  clk_cfg at clk_core edge Q+7 instead of Q+9, which is also what the
+  mutants' own simulation without delays gives for the intact design, since
+  its clk_cfg copy samples the hold that the same edge has just written.
+  Release 1.1's draw in the changed modules left three: the same loopback
+  reset term, clk_cfg inverted on port w's receive-reset synchronizer (half
+  a clk_cfg cycle on a status whose latency the specification leaves free),
+  and one bit of the loopback hold count inverted while idle (extra clock
+  edges on registers that are unused then).
 - The forced switch fault of a force not gated to 0 during a control reset
   is not caught by the bench: its only effect is one cycle of WAIT inside
   the reset, which no port shows.
