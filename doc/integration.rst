@@ -11,9 +11,11 @@ hand-off views.
 Every figure in this chapter names what produced it. The release run
 is the whole sign-off run whose database is handed over: for release 1.0,
 run 18's database (commit ``d97c938``), judged again by run 20 from the
-release commit ``d89def5`` (``runs/release_1.rst``). A figure that was not
-measured again on it is given as measured by whole sign-off run 1 (commit
-``350f55c``) or 2 (scripts of ``d2e87b9``), as each table names.
+release commit ``d89def5`` (``runs/release_1.rst``). Release 1.2's design
+is run 32's database (commit ``90a2924``, ``runs/flow_31.rst``). A figure
+that was not measured again is given as measured by an earlier run, whole
+sign-off run 1 (commit ``350f55c``) or 2 (scripts of ``d2e87b9``), as each
+table names.
 
 Hand-off views
 --------------
@@ -321,19 +323,20 @@ macros to the power of the workload run.
 ==================================  ===========  =========================
 figure                              value        measured by
 ==================================  ===========  =========================
-static IR drop on VDD, SS           1.64%        run 18
-static IR drop on VSS, SS           1.70%        run 18
-power on ``test=workload``, SS      121.7 mW     run 18
+static IR drop on VDD, SS           1.74%        run 32
+static IR drop on VSS, SS           1.71%        run 32
+power on ``test=workload``, SS      122.4 mW     run 32
 macros' share of that power         87.0 mW      run 18
 ==================================  ===========  =========================
 
-Run 18 was fed at the landing pads above, on the grid that the flow builds
+Run 32 was fed at the landing pads above, on the grid that the flow builds
 now, with M7 straps over every macro and twice the M5 straps over them. Its
-worst drop is 10.7 mV on VSS at the west buffer macro ``g_macro[1]`` and
-10.3 mV on VDD at the east one, 1.7% of the supply counted from the pads. Each
-macro draws about 7.4 mW (its Liberty power on the workload and the
-specification's 2 mW). At 0.63 V the 121.7 mW is a mean current of about 193 mA on each net, or
-12 mA a bump.
+worst drop is 10.9 mV on VDD at a clock end buffer beside the east buffer
+macros and 10.8 mV on VSS at the west buffer macro ``g_macro[1]``, 1.7% of
+the supply counted from the pads. Each macro draws about 7.4 mW in run 18
+(its Liberty power on the workload and the specification's 2 mW). At 0.63 V
+the 122.4 mW is a mean current of about 194 mA on each net, or 12 mA a
+bump.
 
 Clocks
 ------
@@ -359,11 +362,11 @@ The chip balances each clock tree to the block's clock pin with the block's
 own insertion, which the Liberty carries, so that the fabric's, the framers'
 and the PCS's flops see the port budgets below. The insertion figures of the
 Liberty are the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of
-the views that ``make views`` writes on run 18's database, the smaller of the
+the views that ``make views`` writes on run 32's database, the smaller of the
 rising and falling minimum to the larger of the rising and falling maximum.
 The earliest clk_core figure is the divider's tap at the trunk root. The trunk
 report's figures are the earliest and the latest of the latest arrivals at the
-register and macro clock pins (``runs/trunk_report_18.rst``).
+register and macro clock pins (``runs/trunk_report_32.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -377,41 +380,40 @@ register and macro clock pins (``runs/trunk_report_18.rst``).
      - trunk report TT (ps)
      - trunk report FF (ps)
    * - clk_core
-     - 23.0 to 343.3
-     - 17.4 to 254.5
-     - 14.3 to 210.4
-     - 253.5 to 329.1
-     - 195.7 to 253.9
-     - 163.1 to 211.7
+     - 23.6 to 348.3
+     - 18.0 to 260.4
+     - 15.0 to 220.7
+     - 281.6 to 335.1
+     - 217.2 to 258.9
+     - 177.8 to 219.9
    * - clk_rx_e
-     - 167.1 to 215.7
-     - 124.5 to 152.1
-     - 100.8 to 124.4
-     - 165.7 to 204.7
-     - 125.4 to 154.8
-     - 103.3 to 127.2
+     - 168.8 to 216.1
+     - 124.8 to 158.2
+     - 100.4 to 129.2
+     - 182.2 to 214.7
+     - 134.2 to 161.5
+     - 106.7 to 132.2
    * - clk_rx_w
-     - 163.9 to 205.3
-     - 120.3 to 153.8
-     - 96.0 to 125.9
-     - 160.8 to 207.0
-     - 120.2 to 156.8
-     - 98.0 to 128.9
+     - 179.2 to 227.0
+     - 131.6 to 165.6
+     - 105.1 to 135.9
+     - 182.7 to 224.0
+     - 135.2 to 169.2
+     - 108.4 to 138.8
    * - clk_cfg, from the clk_core pin
      - not a pin
      - not a pin
      - not a pin
-     - 299.6 to 334.0
-     - 214.4 to 238.5
-     - 166.6 to 184.4
+     - 314.2 to 340.1
+     - 222.7 to 241.8
+     - 170.2 to 185.7
 
 The specification's targets at SS are 350 ps for clk_core and the receive
-clocks and 420 ps for clk_cfg, with 80 ps of skew in each domain. Run 18's
-trunk report meets them, with a skew of 75.6 ps on clk_core, 39.1 and 46.3 ps
-on the receive clocks and 34.4 ps on clk_cfg. Every regional enable meets
-setup at its gate, the least by 362.4 ps. The macros' clock pins carry up to
-89 ps of slew at TT (the registers' at most 60 ps, which sign-off limits);
-the macro's Liberty accepts it.
+clocks and 420 ps for clk_cfg, with 80 ps of skew in each domain. Run 32's
+trunk report meets them, with a skew of 53.6 ps on clk_core, 32.5 and 41.4 ps
+on the receive clocks and 25.9 ps on clk_cfg. Every regional enable meets
+setup at its gate, the least by 314.2 ps. At TT the clock pins carry at most
+42.9 ps of slew on the registers and 20.6 ps on the macros, against 60 ps.
 
 Port budgets
 ------------
