@@ -11,8 +11,12 @@ hand-off views.
 Every figure in this chapter names what produced it. The release run
 is the whole sign-off run whose database is handed over: for release 1.0,
 run 18's database (commit ``d97c938``), judged again by run 20 from the
-release commit ``d89def5`` (``runs/release_1.rst``). Release 1.2's design
-is run 32's database (commit ``90a2924``, ``runs/flow_31.rst``). A figure
+release commit ``d89def5`` (``runs/release_1.rst``). For release 1.2,
+it is run 33's database, built from RTL from the release commit ``93fad5f``
+(``runs/release_1_2.rst``). Run 32 built the same design and scripts from
+commit ``90a2924`` (``runs/flow_31.rst``); its sign-off figures, trunk
+report and layout picture equal run 33's, so a figure that names run 32
+holds for release 1.2. A figure
 that was not measured again is given as measured by an earlier run, whole
 sign-off run 1 (commit ``350f55c``) or 2 (scripts of ``d2e87b9``), as each
 table names.
@@ -658,8 +662,8 @@ to release 1.0's.
 
 Release 1.2 has the forced switch in the RTL, three faults of the receive
 side and two of the resets mended, and is built again from RTL by the whole flow as a
-drop-in for release 1.1. Its design has been built to views and signed off,
-but it is not yet released; the README gives its state. For the chip:
+drop-in for release 1.1. Run 33 is its release run (``runs/release_1_2.rst``). For the
+chip:
 
 * Nothing changes at the pins. The outline and every pin's layer, rectangle
   and order must equal release 1.0's LEF, which ``make lef-check`` compares

@@ -43,6 +43,7 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 30     ``6059a2f``  final      +15.52    0.0       +4.50   0         0      11,106
 31     ``6d8d736``  final      +15.13    0.0       +4.25   0         0      11,106
 32     ``90a2924``  final      +15.85    0.0       +4.58   0         0      11,122
+33     ``93fad5f``  final      +15.85    0.0       +4.58   0         0      11,122
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -145,3 +146,7 @@ Records:
   area sign-off's cell area plus the macros, with ``flow_31_verdict.txt``,
   ``flow_32_verdict.txt`` (with the ``--record`` run on run 32's build),
   ``trunk_report_32.rst`` and ``layout_32.png``.
+- ``release_1_2.rst``: run 33, release 1.2's release run, ``make signoff``
+  from a clean checkout of ``93fad5f`` with an empty build folder and
+  ``signoff run --release`` on its build, both ``SIGNOFF PASS``; its figures
+  equal run 32's; with ``release_1_2_verdict.txt``.

@@ -11,28 +11,28 @@ clock gating. The chip carries six instances.
 
 ![Final block](runs/layout_32.png)
 
-*Final layout of run 32, the tree's design built from a clean checkout
-(`flow/scripts/layout_image.py` on its final DEF; cells and fill light blue,
+*Final layout of release 1.2, drawn from run 32's final DEF by
+`flow/scripts/layout_image.py` (the picture drawn from run 33's, the
+release run's, is byte-equal; cells and fill light blue,
 scan flops and clock gates dark blue, macros grey, channel keep-outs hatched,
 pins red). Release 1.0's layout is `runs/layout_final.png`.*
 
-**Status: release 1.1 (commit `83603f9`, run 23) is the signed-off
-release. The tree holds release 1.2's design: the forced switch in the RTL,
-the three receive-side faults mended (a BIP-8 errored calendar counted on a
-clean stream when a port's receive gate opens again, overruns counted for
-writes that overwrote nothing, and the fail-count handshake left unknown
-after the resets), the four-state run's two misses on the netlist and a
-write taken while the AXI ready outputs read low after a restart of clk_cfg
-mended, the bench at two clk_core periods, and the flow faults of release
-1.0 fixed. Run 32, `make signoff` from a clean checkout of `90a2924` with an
-empty build folder, built it to GDS and views. Every project step passed,
-the four-state run on the final netlist among them, and its sign-off missed
-only the record (8 more excepted endpoints, 2.2% more wire); `signoff run
---record` on its build renewed the record in commit `4830e64` and ended
-`SIGNOFF PASS` (`runs/flow_31.rst`). The pending list is empty. Release 1.2
-is not released: its release run, from a clean checkout of `4830e64`, and
-`signoff run --release` are open. The figures below name their run; the
-README's state is that of the last commit that changes it.**
+**Status: release 1.2 (commit `93fad5f`, run 33) is the signed-off
+release, a drop-in for release 1.1: the forced switch in the RTL, the three
+receive-side faults mended (a BIP-8 errored calendar counted on a clean
+stream when a port's receive gate opens again, overruns counted for writes
+that overwrote nothing, and the fail-count handshake left unknown after the
+resets), the four-state run's two misses on the netlist and a write taken
+while the AXI ready outputs read low after a restart of clk_cfg mended, the
+bench at two clk_core periods, and the flow faults of release 1.0 fixed.
+Run 33, `make signoff` from a clean checkout of `93fad5f` with an empty
+build folder, built it from RTL to GDS and views; every project step
+passed, its sign-off ended `SIGNOFF PASS` with 29 checks, the record among
+them, and `signoff run --release` on its build ended `SIGNOFF PASS` with 29
+checks (`runs/release_1_2.rst`). Its figures equal run 32's, which built
+the same design and scripts. The pending list is empty. The figures below
+name their run; the README's state is that of the last commit that changes
+it.**
 
 ## Releases
 
@@ -40,10 +40,11 @@ README's state is that of the last commit that changes it.**
 |---|---|---|---|---|
 | 1.0 | `d89def5` | the first release | `make signoff BACKEND_THREADS=7` | run 21, and again in run 23 |
 | 1.1 | `83603f9` | release 1.0 with the forced switch made as an ECO on its routed database (`eco/forced_switch.patch`, the ECO's make targets, scripts and sign-off configuration) | `make signoff BACKEND_THREADS=7 SIGNOFF_CORES=8 ECO_THREADS=4` | run 23 |
-| 1.2 | not yet | the forced switch in the RTL, the receive-side and reset mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | no release run yet; run 32 built and signed off the design from a clean checkout of `90a2924` (runs 29 to 31 built earlier states, runs 24 to 26 stopped in the ECO's hold round) |
+| 1.2 | `93fad5f` | the forced switch in the RTL, the receive-side and reset mends, and the block built again from RTL by the whole flow, as a drop-in for release 1.1 | `make signoff FLOW_THREADS=6 BACKEND_THREADS=6 SIGNOFF_CORES=6` | run 33 (run 32 built the same design and scripts from `90a2924` with the same figures; runs 29 to 31 built earlier states, runs 24 to 26 stopped in the ECO's hold round) |
 
 Release 1.0's records are `runs/release_1.rst` and `runs/flow_21.rst`,
-release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`. The ECO's patch,
+release 1.1's `runs/eco_1.rst` and `runs/release_1_1.rst`, release 1.2's
+`runs/release_1_2.rst` and `runs/flow_31.rst`. The ECO's patch,
 make targets, scripts and sign-off configurations left the tree for release
 1.2 and stay in commit `83603f9`; the records of runs 21 to 23 name them as
 they were there.
@@ -129,9 +130,9 @@ SIGNOFF_CORES=8 ECO_THREADS=4` from a clean checkout of `83603f9` with an
 empty build folder (3 h 55 min, exit 0), then `signoff run
 signoff/oxheart_rpe-forced_switch.toml --release` on its build.
 
-| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2's design (run 32, `90a2924`) |
+| target or figure (the specification's targets as above) | release 1.0 (run 23; run 18's figures) | release 1.1 (run 23) | release 1.2 (run 33, `93fad5f`; run 32 gave the same figures) |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks with the record written by `--record` (run 32); no `--release` yet |
+| sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `--release` `SIGNOFF PASS` (run 33) |
 | throughput, at least 4 blocks per cycle | 4.000 | 4.000 | 4.000 |
 | wrap latency, at most 8 cycles, RTL bench | 7 | 7 | 7 |
 | wrap latency, at most 8 cycles, final netlist | 7 (signal fail) | 7 (signal fail and the force) | 7 (signal fail and the force) |
@@ -164,7 +165,7 @@ eco-estimate` gave from the patch's synthesized cones (449 cells added and
 The frozen table's exceptions, the 271 cells that the patch sweeps and the
 two new flops, were generated from the patch (`make eco-frozen-list`).
 
-## Release 1.2 (built, not released)
+## Release 1.2
 
 Release 1.2 is the same function with the forced switch in the RTL, built
 again from RTL by the whole flow as a drop-in for release 1.1: the same
@@ -237,10 +238,10 @@ outline and pins, with release 1.0's flow faults fixed at their causes.
   added 3 and 4 buffers and routed them clean in 9 and 18 minutes, and every
   later round ended at 0 violations (`runs/flow_28.rst`).
 
-Run 32's figures are in the table above, beside the setup (+15.07 ps for
-1.0, +4.29 ps for 1.1) and FF hold (+4.01 ps for 1.1) of the releases. Run
-29 had built the design before the reset mends (+15.52 ps, +4.50 ps,
-`runs/flow_28.rst`).
+Run 33's figures, equal to run 32's, are in the table above, beside the
+setup (+15.07 ps for 1.0, +4.29 ps for 1.1) and FF hold (+4.01 ps for 1.1)
+of the releases. Run 29 had built the design before the reset mends
+(+15.52 ps, +4.50 ps, `runs/flow_28.rst`).
 
 ## What is closed and what is open
 
@@ -321,7 +322,7 @@ Closed (release 1.1, the forced switch):
   target, and the netlist wrap latency is 7 cycles for signal fail and for
   the force (`runs/release_1_1.rst`).
 
-Closed for release 1.2 (in the tree, and built and signed off in run 32):
+Closed (release 1.2, run 33):
 
 - One design: the forced switch in `rtl/`, the tree equal to release 1.1's
   patched copy, and synthesis equal to its resynthesis byte for byte.
@@ -355,12 +356,19 @@ Closed for release 1.2 (in the tree, and built and signed off in run 32):
 - ECO cells and nets named with a leading digit (`6_4_eco_split_1` in run
   28), which the Verilog writer left unescaped so that Icarus rejected the
   final netlist: the kind now comes first (`split_6_4_eco_1`).
+- Release 1.2's release run, run 33: `make signoff` from a clean checkout
+  of `93fad5f` with an empty build folder built the design from RTL to GDS
+  and views, every project step passed (feed check, scan shift through 32
+  chains and 10,322 flops, the four-state run on the RTL and the final
+  netlist, the floorplan check placed and final, the views check, the LEF
+  comparison, the trunk report and the netlist wrap latency of 7 cycles),
+  and its sign-off ended `SIGNOFF PASS` with 29 checks, lock and record
+  included, in the func and shift modes at SS, TT and FF; `signoff run
+  signoff/oxheart_rpe.toml --release` on its build ended `SIGNOFF PASS`
+  with 29 (`runs/release_1_2.rst`).
 
 Open, and weaknesses found:
 
-- Release 1.2 is not released: its release run, `make signoff` from a
-  clean checkout of the record commit `4830e64` with an empty build folder,
-  and `signoff run --release` on it, are open. The pending list is empty.
 - The mended overrun count misses real overruns while the read pointer copy
   catches up: up to ceil(10D/(D-N)) clk_core cycles after an overflow slip
   (33 at 25/36) and ceil(63D/(D-N)) after the reader aligns (207 at 25/36).
@@ -425,8 +433,11 @@ Open, and weaknesses found:
   the reset, which no port shows.
 - DRC ran on 48 of the die's 240 windows, the tool's sample; 46,419 markers in
   17 rules that stock blocks break too are not judged by the tool.
-- Hold at the fast corner is +3.8 ps in release 1.0 and +4.0 ps in release
-  1.1 (run 23), the least margin of any check.
+- Hold at the fast corner is +3.8 ps in release 1.0, +4.0 ps in release
+  1.1 (run 23) and +4.58 ps in release 1.2 (run 33), the least margin of
+  any check. Sign-off already holds 8 ps of hold uncertainty on every clock
+  (`doc/integration.rst`); a flat timing run of the chip with this block
+  inside was not made.
 - The legalizer of this OpenROAD ends with signal 11 in
   `dpl::PlacementDRC::checkPadding` when placement padding is set by
   instance or by master and cells are locked (run 24's hold round).
