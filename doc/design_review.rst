@@ -176,13 +176,16 @@ was shown is listed below with its fix and the run that covers it.
      - medium
      - A pending map read is one of the enables of the splice_x gate. The
        sequencer issues the read after the gate has opened and returns the
-       data after the gated clock has read the macro, within the 12 cycles
-       that the Interface chapter gives for every map read. Note that a
+       data after the gated clock has read the macro, within the bound
+       that the Interface chapter gives for a read of a disabled port (12
+       clk_core cycles at the reset ``PACE``). Note that a
        disabled port reports signal fail, so its gate stays closed only
        while the span's hold-off runs, and the test sets a hold-off to
        reach that state.
      - ``test=port_disable`` (the map of port e written and read back with
-       the port off and its span held off)
+       the port off and its span held off; each read must complete with the
+       word written, and within 14 clk_core cycles of its address handshake,
+       two more than that bound at the reset ``PACE``)
 
 Every bench run named above passes on the RTL and, in the sign-off's gate
 level bench, on the final netlist. The checks for S4 and S5 were added after

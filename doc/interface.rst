@@ -318,13 +318,15 @@ counted. A fail count of zero in ``RX_CONFIG`` turns the BIP-8 signal fail off.
 write that sets ``enable_x`` until the 16-cycle drain after ``enable_x``
 clears has ended, and it is set in a core reset and for the settle count of
 16 cycles after it, also with ``enable_x`` clear. ``PORT_STATUS.hunting`` is
-set while the port is enabled, out of receive reset and active, and its
-reader is not aligned. It reads 0 while the reader is unaligned because of a
-receive reset, a loss of activity or a disable. A disabled port's loss of
-signal synchronizer, reader and mirror stand behind its receive gate, so
-``los``, ``sf_bip`` and ``fill`` keep the values they had when the gates
-closed until the port is enabled again, while ``hunting``, ``activity lost``
-and ``aligned`` read 0 and ``sf`` reads 1.
+set while ``enable_x`` is set and the settle count of 16 cycles after its
+write or after a core reset has ended, the port is out of receive reset and
+active, and its reader is not aligned. It reads 0 while the reader is
+unaligned because of a receive reset, a loss of activity, a disable or the
+settle count. A disabled port's loss of signal synchronizer, reader and
+mirror stand behind its receive gate, so ``los``, ``sf_bip`` and ``fill``
+keep the values they had when the gates closed until the port is enabled
+again, while ``hunting``, ``activity lost`` and ``aligned`` read 0 and ``sf``
+reads 1.
 
 ``rx mirror`` registers are copies in the core domain of receive-domain
 state, renewed continuously by handshake. A read never waits on a receive
@@ -635,10 +637,12 @@ map read against the sequencer        Reads are served in unpaced cycles and
                                       stopped pacer counts as N = 0.
 map read and write of one word        Order is free: the read returns the old
 together                              word or the new one.
-map read or write of a disabled port  Served as for an enabled port, with the
-                                      same bound for a read. A read
-                                      opens the port's splice clock gate
-                                      until its data is returned.
+map read or write of a disabled port  Served as for an enabled port. Once the
+                                      port's splice clock gate has closed, a
+                                      read returns within ceil(N/(D-N)) + 9
+                                      clk_core cycles (12 at the reset
+                                      ``PACE``), and it opens the gate until
+                                      its data is returned.
 register access to a domain in reset  SLVERR, with read data zero.
 add or drop against a core reset      No transfer from the first edge that sees
                                       the reset. Skid contents are lost.

@@ -247,8 +247,7 @@ hunt fill. It is aligned
 from the first paced read whose tag is valid, has the transmit position and,
 at position 0, has the calendar-start bit. While the reader hunts, its reads
 are not valid, so through and drop see idle from that port. With the reset
-settings the fill after alignment is about 23 to 32 entries, inside the
-watermarks.
+settings the fill lands at 27 to 36 entries, inside the watermarks.
 
 While aligned, every paced read must carry a valid tag with the transmit
 position, and a calendar count that is unchanged within a calendar and one

@@ -30,9 +30,11 @@ build folder, built it from RTL to GDS and views; every project step
 passed, its sign-off ended `SIGNOFF PASS` with 29 checks, the record among
 them, and `signoff run --release` on its build ended `SIGNOFF PASS` with 29
 checks (`runs/release_1_2.rst`). Its figures equal run 32's, which built
-the same design and scripts. The pending list is empty. The figures below
-name their run; the README's state is that of the last commit that changes
-it.**
+the same design and scripts. Since the release, three statements of the
+specification that misstated what the design does have been corrected; the
+design, its layout and its sign-off are release 1.2's. The pending list is
+empty. The figures below name their run; the README's state is that of the
+last commit that changes it.**
 
 ## Releases
 
@@ -367,8 +369,27 @@ Closed (release 1.2, run 33):
   signoff/oxheart_rpe.toml --release` on its build ended `SIGNOFF PASS`
   with 29 (`runs/release_1_2.rst`).
 
+Closed after release 1.2 (documents only; the design, layout and sign-off
+are release 1.2's):
+
+- Three statements of the specification corrected to what the design does:
+  a map read of a disabled port whose splice gate has closed returns within
+  ceil(N/(D-N)) + 9 clk_core cycles, two more than a read of an enabled
+  port, since the read first opens the gate (`doc/interface.rst`, Where
+  requests meet); `PORT_STATUS.hunting` is set only once the settle count
+  after the enable's write or a core reset has ended (`doc/interface.rst`,
+  Port registers); with the reset settings a hunt lands the fill at 27 to
+  36 entries (`doc/plan.rst`, Hunt).
+
 Open, and weaknesses found:
 
+- The bench's map read latency checks (`test=calendar_switch` with the
+  pacer running and stopped, `test=port_disable` with the splice gate
+  closed) fail a read only above 14 clk_core cycles from address handshake
+  to data, looser than the specification's bounds at the reset `PACE` (10
+  for an enabled port, 7 with the pacer stopped, 12 with the gate closed).
+  The longest reads that run 33's sign-off bench printed on the RTL are 10,
+  6 and 10 cycles, within those bounds.
 - The mended overrun count misses real overruns while the read pointer copy
   catches up: up to ceil(10D/(D-N)) clk_core cycles after an overflow slip
   (33 at 25/36) and ceil(63D/(D-N)) after the reader aligns (207 at 25/36).
