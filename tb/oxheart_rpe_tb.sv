@@ -2405,6 +2405,7 @@ module oxheart_rpe_tb;
       int los_edge;
       int wait_entry;
       int release_edge;
+      int reset_edge;
       int cfg_edge;
       int calendar_start;
       int target_edge;
@@ -2856,6 +2857,85 @@ module oxheart_rpe_tb;
       expect_psm(10'h144);
       wait_settled(64 * wtr_ticks + 200);
       expect_psm(10'h000);
+      reg_write(REG_HOLDOFF, 32'd0);
+      cycles(60);
+
+      // a span keeps no state through a core reset: one in WAIT and one in
+      // its hold-off are both in IDLE at edge Q+1, take a whole hold-off from
+      // edge Q+2 on the readers' sf, and end it on alignment without a switch
+      step("wait_core_reset: spans in WAIT and in the hold-off at a core reset take a new hold-off and never switch");
+      reg_write(REG_HOLDOFF, 32'd4);
+      wtr_ticks = 64;
+      reg_write(REG_WTR, 32'(wtr_ticks));
+      control_taken(32'h133);
+      force_switch(0);
+      measure_wrap(0, edge_zero, 1'b1);
+      control_done();
+      wait_settled(200);
+      expect_psm(10'h104);
+      control_taken(32'h033);
+      force_release(0);
+      control_done();
+      expect_psm(10'h144);
+      expect_aps_tx(0, aps(APS_WTR, 1'b1, node_id));
+      set_los(1, 1'b1);
+      los_edge = cycle_zero;
+      cycles(4);
+      expect_psm(10'h164);
+
+      // the hold-off of span w would end 193 to 256 cycles after edge 1 of
+      // its loss of signal, so the reset comes while it is still running
+      wait_edge(los_edge + 170);
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      reset_edge = now();
+      u_board.rx_gap_allowed = '{1'b1, 1'b1};
+      u_board.drop_strict = '{1'b0, 1'b0};
+      cycles(4);
+      if (reset_edge + 2 >= los_edge + 1 + 193) fail("bench: the core reset came after span w's hold-off could have ended");
+
+      // the scoreboard takes both spans as switched after a core reset; with
+      // the hold-off running and no force neither is
+      u_board.state_variant[0] = VARIANT_NORMAL;
+      u_board.state_variant[1] = VARIANT_NORMAL;
+      u_board.aps_current[0] = aps(APS_NR, 1'b0, node_id);
+      u_board.aps_current[1] = aps(APS_NR, 1'b0, node_id);
+      reg_read(REG_PSM_STATUS, data, RESP_SLVERR);
+      set_los(1, 1'b0);
+      wait_edge(reset_edge + 16);
+
+      // a read taken at Q+2 is answered from the registers as edge Q+3 left
+      // them, with both spans in their hold-off and both readers hunting
+      before_cfg_edge();
+      release_edge = now() + 5;
+      fork
+        read_taken_at(REG_PSM_STATUS, release_edge + 2, data, response);
+        begin
+          wait_edge(release_edge - 1);
+          rst_core_n = 1'b1;
+          for (int side = 0; side < 2; side++) u_board.port_change_edge[side] = now() + 1;
+        end
+      join
+      if (response !== RESP_OKAY || data[9:0] !== 10'h030) begin
+        fail($sformatf("PSM_STATUS taken at edge Q+2 answered %0d with %03h, expected 030", response, data[9:0]));
+      end
+      wait_aligned(2'b11, 800);
+      $display("readers aligned at edges Q+%0d and Q+%0d", aligned_edge[0] - release_edge, aligned_edge[1] - release_edge);
+      for (int side = 0; side < 2; side++) begin
+        if (aligned_edge[side] > release_edge + 150) begin
+          fail($sformatf("bench: port %s aligned at edge Q+%0d, too close to the end of its span's hold-off",
+                         port_name(side), aligned_edge[side] - release_edge));
+        end
+      end
+      cycles(60);
+      strict();
+      expect_psm(10'h000);
+      expect_aps_tx(0, aps(APS_NR, 1'b0, node_id));
+      expect_aps_tx(1, aps(APS_NR, 1'b0, node_id));
+      cycles(300);
+      expect_psm(10'h000);
+      wtr_ticks = 2;
+      reg_write(REG_WTR, 32'(wtr_ticks));
       reg_write(REG_HOLDOFF, 32'd0);
       cycles(60);
     endtask
