@@ -263,7 +263,9 @@ was fixed in the documents.
        when its running count ends, and after a core reset only if its
        hold-off ends before alignment (at once with ``HOLDOFF`` 0).
      - ``test=forced_switch`` (force_cfg_reset with span w's hold-off
-       running through the reset, force_core_reset), and the reference
+       running through the reset, force_core_reset, and wait_core_reset
+       with span e in WAIT and span w in its hold-off at the core reset,
+       neither of which switches after it), and the reference
        model's tests ``test_control_reset_during_holdoff`` and
        ``test_core_reset_while_forced``
    * - F4

@@ -1105,8 +1105,9 @@ that wraps prints a wrap latency of at most 8 cycles.
    * - ``test=forced_switch``
      - ``force_e`` and ``force_w`` set and cleared against each state of the
        span, a signal fail, the other span's switch, a port disable, the
-       byte strobes, and each of the control and core resets, as listed in
-       the Protection chapter's testbench scenarios
+       byte strobes, each of the control and core resets, and a core reset
+       with one span in WAIT and the other in its hold-off, as listed in the
+       Protection chapter's testbench scenarios
      - ``PSM_STATUS``, ``APS_TX``, CONTROL and ``tx_x_oh`` values, looped
        blocks and the revert times, the responses to the accesses in the
        first cycle after each reset, and the figure ``wrap_latency_cycles``

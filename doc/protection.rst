@@ -748,4 +748,12 @@ force_core_reset      ``HOLDOFF`` = 4, CONTROL 0x133, ``rst_core_n``  the read O
                                                                       both have aligned, held until CONTROL 0x033. Span
                                                                       w switches in between only if its hold-off ends
                                                                       before its reader aligns.
+wait_core_reset       ``HOLDOFF`` = 4, ``WTR`` = 64, CONTROL 0x133,   0x144, then 0x164 in span w's hold-off; the read
+                      then 0x033 (span e in WAIT), ``rx_w_los``, 170  OKAY with 0x030 (both spans in a new hold-off from
+                      cycles later ``rst_core_n`` low for 20 cycles   edge Q+2, neither switched, both readers hunting),
+                      with ``rx_w_los`` released in it, a read of     tx_e and tx_w oh 0x0003 from the first calendar, no
+                      ``PSM_STATUS`` offered in the first clk_cfg     looped block, then 0 once both have aligned, before
+                      cycle after the reset ends                      either hold-off ends. A span that kept its WAIT
+                                                                      or its running hold-off through the reset would
+                                                                      switch.
 ====================  ==============================================  ====================================================

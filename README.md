@@ -369,8 +369,17 @@ Closed (release 1.2, run 33):
   signoff/oxheart_rpe.toml --release` on its build ended `SIGNOFF PASS`
   with 29 (`runs/release_1_2.rst`).
 
-Closed after release 1.2 (documents only; the design, layout and sign-off
-are release 1.2's):
+Closed after release 1.2 (the design and layout are release 1.2's):
+
+- The bench's `test=forced_switch` gains the scenario wait_core_reset
+  (`doc/protection.rst`, Testbench scenarios): with `HOLDOFF` 4, a core
+  reset taken with span e in WAIT and span w in its hold-off must leave both
+  spans in a new hold-off from edge Q+2 (`PSM_STATUS` 0x030 at Q+2), with
+  NR sent and no looped block, and neither may switch once the readers
+  align. A span state register that keeps its value through a core reset
+  (`rtl/rpe_psm_span.sv`, `state` not set to IDLE in reset) passed every
+  test before; the scenario fails on it (0x134 at Q+2, SF on tx_e) at
+  clk_core 0.888889 ns and 0.8 ns, and passes on the RTL at both.
 
 - Three statements of the specification corrected to what the design does:
   a map read of a disabled port whose splice gate has closed returns within
