@@ -2398,6 +2398,52 @@ module oxheart_rpe_tb;
       end while (axi_phase !== 1'b1);
     endtask
 
+    // a core reset from the next falling edge of clk_core, with the receive
+    // gaps and drop words that it interrupts allowed; reset_edge is the edge
+    // at which the pin fell
+    task automatic core_reset_begin(output int reset_edge);
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      reset_edge = now();
+      u_board.rx_gap_allowed = '{1'b1, 1'b1};
+      u_board.drop_strict = '{1'b0, 1'b0};
+      cycles(4);
+    endtask
+
+    // ends the core reset begun at reset_edge 16 cycles on, with Q made a
+    // clk_cfg edge. A read of PSM_STATUS taken at Q+2 is answered from the
+    // registers as edge Q+3 left them and must give expected. The readers of
+    // the spans in holding, whose hold-off of 4 ticks runs from Q+2, must
+    // align by Q+150, before it can end.
+    task automatic core_release_psm(int reset_edge, logic [9:0] expected, logic [1:0] holding,
+                                    output int release_edge);
+      logic [31:0] data;
+      logic [1:0] response;
+      wait_edge(reset_edge + 16);
+      before_cfg_edge();
+      release_edge = now() + 5;
+      fork
+        read_taken_at(REG_PSM_STATUS, release_edge + 2, data, response);
+        begin
+          wait_edge(release_edge - 1);
+          rst_core_n = 1'b1;
+          for (int side = 0; side < 2; side++) u_board.port_change_edge[side] = now() + 1;
+        end
+      join
+      if (response !== RESP_OKAY || data[9:0] !== expected) begin
+        fail($sformatf("PSM_STATUS taken at edge Q+2 answered %0d with %03h, expected %03h", response, data[9:0],
+                       expected));
+      end
+      wait_aligned(2'b11, 800);
+      $display("readers aligned at edges Q+%0d and Q+%0d", aligned_edge[0] - release_edge, aligned_edge[1] - release_edge);
+      for (int side = 0; side < 2; side++) begin
+        if (holding[side] && aligned_edge[side] > release_edge + 150) begin
+          fail($sformatf("bench: port %s aligned at edge Q+%0d, too close to the end of span %s's hold-off",
+                         port_name(side), aligned_edge[side] - release_edge, port_name(side)));
+        end
+      end
+    endtask
+
     task automatic run_forced_switch();
       logic [31:0] data;
       logic [1:0] response;
@@ -2807,12 +2853,7 @@ module oxheart_rpe_tb;
       measure_wrap(0, edge_zero, 1'b1);
       control_done();
       wait_settled(200);
-      @(negedge clk_core);
-      rst_core_n = 1'b0;
-      los_edge = now();
-      u_board.rx_gap_allowed = '{1'b1, 1'b1};
-      u_board.drop_strict = '{1'b0, 1'b0};
-      cycles(4);
+      core_reset_begin(reset_edge);
 
       // the scoreboard takes both spans as switched after a core reset; with
       // the hold-off running only the forced span is
@@ -2820,30 +2861,9 @@ module oxheart_rpe_tb;
       u_board.aps_current[1] = aps(APS_NR, 1'b0, node_id);
       reg_read(REG_PSM_STATUS, data, RESP_SLVERR);
       reg_expect(REG_CONTROL, 32'h133);
-      wait_edge(los_edge + 16);
 
-      // Q is made a clk_cfg edge; a read taken at Q+2 is answered from the
-      // registers as edge Q+3 left them, when span e must be switched and span
-      // w in its hold-off
-      before_cfg_edge();
-      release_edge = now() + 5;
-      fork
-        read_taken_at(REG_PSM_STATUS, release_edge + 2, data, response);
-        begin
-          wait_edge(release_edge - 1);
-          rst_core_n = 1'b1;
-          for (int side = 0; side < 2; side++) u_board.port_change_edge[side] = now() + 1;
-        end
-      join
-      if (response !== RESP_OKAY || data[9:0] !== 10'h134) begin
-        fail($sformatf("PSM_STATUS taken at edge Q+2 answered %0d with %03h, expected 134", response, data[9:0]));
-      end
-      wait_aligned(2'b11, 800);
-      $display("readers aligned at edges Q+%0d and Q+%0d", aligned_edge[0] - release_edge, aligned_edge[1] - release_edge);
-      if (aligned_edge[1] > release_edge + 150) begin
-        fail($sformatf("bench: port w aligned at edge Q+%0d, too close to the end of span w's hold-off",
-                       aligned_edge[1] - release_edge));
-      end
+      // span e switched and span w in its hold-off at edge Q+3
+      core_release_psm(reset_edge, 10'h134, 2'b10, release_edge);
       cycles(60);
       strict();
       expect_psm(10'h104);
@@ -2886,12 +2906,7 @@ module oxheart_rpe_tb;
       // the hold-off of span w would end 193 to 256 cycles after edge 1 of
       // its loss of signal, so the reset comes while it is still running
       wait_edge(los_edge + 170);
-      @(negedge clk_core);
-      rst_core_n = 1'b0;
-      reset_edge = now();
-      u_board.rx_gap_allowed = '{1'b1, 1'b1};
-      u_board.drop_strict = '{1'b0, 1'b0};
-      cycles(4);
+      core_reset_begin(reset_edge);
       if (reset_edge + 2 >= los_edge + 1 + 193) fail("bench: the core reset came after span w's hold-off could have ended");
 
       // the scoreboard takes both spans as switched after a core reset; with
@@ -2902,31 +2917,9 @@ module oxheart_rpe_tb;
       u_board.aps_current[1] = aps(APS_NR, 1'b0, node_id);
       reg_read(REG_PSM_STATUS, data, RESP_SLVERR);
       set_los(1, 1'b0);
-      wait_edge(reset_edge + 16);
 
-      // a read taken at Q+2 is answered from the registers as edge Q+3 left
-      // them, with both spans in their hold-off and both readers hunting
-      before_cfg_edge();
-      release_edge = now() + 5;
-      fork
-        read_taken_at(REG_PSM_STATUS, release_edge + 2, data, response);
-        begin
-          wait_edge(release_edge - 1);
-          rst_core_n = 1'b1;
-          for (int side = 0; side < 2; side++) u_board.port_change_edge[side] = now() + 1;
-        end
-      join
-      if (response !== RESP_OKAY || data[9:0] !== 10'h030) begin
-        fail($sformatf("PSM_STATUS taken at edge Q+2 answered %0d with %03h, expected 030", response, data[9:0]));
-      end
-      wait_aligned(2'b11, 800);
-      $display("readers aligned at edges Q+%0d and Q+%0d", aligned_edge[0] - release_edge, aligned_edge[1] - release_edge);
-      for (int side = 0; side < 2; side++) begin
-        if (aligned_edge[side] > release_edge + 150) begin
-          fail($sformatf("bench: port %s aligned at edge Q+%0d, too close to the end of its span's hold-off",
-                         port_name(side), aligned_edge[side] - release_edge));
-        end
-      end
+      // both spans in their hold-off and both readers hunting at edge Q+3
+      core_release_psm(reset_edge, 10'h030, 2'b11, release_edge);
       cycles(60);
       strict();
       expect_psm(10'h000);
