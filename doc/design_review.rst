@@ -305,4 +305,7 @@ the force. From release 1.1 the runs
 ``test=slip_fast`` and ``test=slip_slow`` of R2 and R4 are the two halves of
 ``test=slip``. From release 1.2 the force is part of the RTL itself, and every
 scenario above also runs at clk_core 0.8 ns with ``PACE`` at 25/40 (``make
-bench-fast``).
+bench-fast``). wait_core_reset came after release 1.2; it passed in run 34's
+sign-off on the RTL and on the synthesized and final netlists from four
+starts each, and its ``PSM_STATUS`` check at edge Q+2 was seen to fail on a
+copy of the RTL whose span state is not set to IDLE in a core reset.

@@ -44,6 +44,7 @@ run    commit       stage      WNS (ps)  TNS (ps)  hold    overflow  DRC    desi
 31     ``6d8d736``  final      +15.13    0.0       +4.25   0         0      11,106
 32     ``90a2924``  final      +15.85    0.0       +4.58   0         0      11,122
 33     ``93fad5f``  final      +15.85    0.0       +4.58   0         0      11,122
+34     ``ef6fd13``  final      +15.85    0.0       +4.58   0         0      11,122
 =====  ===========  =========  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -150,3 +151,7 @@ Records:
   from a clean checkout of ``93fad5f`` with an empty build folder and
   ``signoff run --release`` on its build, both ``SIGNOFF PASS``; its figures
   equal run 32's; with ``release_1_2_verdict.txt``.
+- ``flow_34.rst``: run 34, ``make signoff`` from a clean checkout of
+  ``ef6fd13`` (release 1.2's design with the bench's scenario
+  wait_core_reset) with an empty build folder, ``SIGNOFF PASS``; its figures
+  and databases equal run 33's; with ``flow_34_verdict.txt``.

@@ -31,9 +31,12 @@ passed, its sign-off ended `SIGNOFF PASS` with 29 checks, the record among
 them, and `signoff run --release` on its build ended `SIGNOFF PASS` with 29
 checks (`runs/release_1_2.rst`). Its figures equal run 32's, which built
 the same design and scripts. Since the release, three statements of the
-specification that misstated what the design does have been corrected; the
-design, its layout and its sign-off are release 1.2's. The pending list is
-empty. The figures below name their run; the README's state is that of the
+specification that misstated what the design does have been corrected, and
+the bench's `test=forced_switch` has gained the scenario wait_core_reset;
+the design and its layout are release 1.2's. Run 34, `make signoff` from a
+clean checkout of `ef6fd13` (that bench) with an empty build folder, ended
+`SIGNOFF PASS` with 29 checks, with run 33's figures and byte-equal
+databases (`runs/flow_34.rst`). The pending list is empty. The figures below name their run; the README's state is that of the
 last commit that changes it.**
 
 ## Releases
@@ -379,7 +382,10 @@ Closed after release 1.2 (the design and layout are release 1.2's):
   align. A span state register that keeps its value through a core reset
   (`rtl/rpe_psm_span.sv`, `state` not set to IDLE in reset) passed every
   test before; the scenario fails on it (0x134 at Q+2, SF on tx_e) at
-  clk_core 0.888889 ns and 0.8 ns, and passes on the RTL at both.
+  clk_core 0.888889 ns and 0.8 ns, and passes on the RTL at both. In run
+  34's sign-off it passed on the RTL and on the synthesized and final
+  netlists from all four starts (`runs/flow_34.rst`); the fault itself was
+  run on the RTL only.
 
 - Three statements of the specification corrected to what the design does:
   a map read of a disabled port whose splice gate has closed returns within
